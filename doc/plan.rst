@@ -1,0 +1,367 @@
+Valemount-JTOK specification
+============================
+
+Valemount-JTOK is one slice of a JSON parse accelerator. It takes JSON text
+at 32 bytes per cycle from one memory port and returns a tape of 32-bit
+structural entries at up to eight entries per cycle. The accelerator carries
+four slices, one per memory port. The slice is built in ASAP7 at 1.0 GHz as a
+top level, ``jtok``, holding eight hardened copies of one logic-only tile,
+``jtok_tile``, and ten ``fakeram7_64x256`` SRAM macros. Ports, entry formats,
+the register ring and reset behaviour are specified in the Interface document;
+this document gives the function, the units, the internal interfaces, the
+floorplan and the clocking.
+
+Function
+--------
+
+The splitter cuts each stream into windows of four beats (128 bytes), aligned
+to the stream's start. Only the last window of a stream can be shorter; its
+beat count travels with it. Windows become chunks, numbered per slice in
+arrival order. Chunk ``k`` is parsed by tile ``k mod 8``.
+
+A chunk never needs bytes of its neighbours. Two carry bits travel with it:
+
+- ``escape``: the first byte of the chunk is escaped, that is, the previous
+  window ends in an odd-length run of backslashes, counted back across windows
+  that hold only backslashes;
+- ``scalar``: the previous window's last byte has class other (Interface,
+  Tokens).
+
+Both are 0 for the first chunk of a stream. Trailing backslashes produce no
+token and change neither depth nor string state, so a chunk boundary after
+them gives the same tape as one placed after the last byte that is not a
+backslash.
+
+Each tile parses the chunk twice at once, in two lanes that scan the same
+bytes, ``LANE_BYTES`` per cycle. Lane 0 assumes the chunk starts outside a
+string and lane 1 inside. Each lane applies the rules of Interface, Tokens,
+to the chunk's valid bytes and records for every token an entry with its kind,
+its position in the chunk (0 to 127) and its depth relative to the chunk's
+start. It also records its end string state, its depth change, its minimum
+relative depth (0 or less, taken after every closing bracket) and its entry
+count (0 to 128). A packer per lane collects entries into 256-bit words, and
+both lanes' words pass through a four-word write queue into the tile's tape
+SRAM.
+
+The merge unit takes each chunk's result. A chunk's start state is the end
+string state, in the lane that matches its own start state, of the chunk
+before it, or outside a string for a stream's first chunk. The merge resolves
+the start states of up to eight consecutive chunks in one cycle, forms their
+depth bases by prefix sum in the next, reads the chosen lane's words from the
+tape SRAMs and realigns the entries into output words. An entry's depth is
+the chunk's base plus its relative depth. Its offset is the chunk's index in
+its stream times 128 plus its position.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Contents
+   * - ``jtok``
+     - Top level: port registers, reset synchronizers, unit instances, the ten SRAM wrappers, eight tiles.
+   * - ``jtok_splitter``
+     - Input register, ``in_count`` blanking, window assembly, ``escape`` and ``scalar`` carries, beat-parity writes to ``u_stage0`` and ``u_stage1``, chunk descriptor queue.
+   * - ``jtok_dealer``
+     - Staging reads, the broadcast feed bus, per-tile chunk-buffer credits.
+   * - ``jtok_tile``
+     - Two chunk buffers, two lanes, two packers, the write queue, result reporting, the tile's ring node, its clock gates.
+   * - ``jtok_lane``
+     - Classification, escape and quote masking, string state, token extraction, depth change and minimum depth, for ``LANE_BYTES`` bytes a cycle.
+   * - ``jtok_tape_wrap``
+     - Tape SRAM wrapper: read-first arbiter, two buffer-free flags, BIST multiplexers and comparator, clock gate and chip enable.
+   * - ``jtok_stage_wrap``
+     - Staging SRAM wrapper: BIST multiplexers and comparator, clock gate and chip enable.
+   * - ``jtok_merge``
+     - Result slots, start-state resolution, depth bases, read scheduler for buses W and E, entry transform, realigner, end and upper-offset entries, output register and skid buffer.
+   * - ``jtok_ring_node``
+     - One ring node: frame decoding, ring-domain registers, command and snapshot handshakes with the core.
+   * - ``jtok_mbist``
+     - March C- controller for all ten macros, start and refusal.
+   * - ``jtok_clock_gate``, ``jtok_sync``, ``jtok_reset_sync``
+     - Wrappers for the ICG cell, the two-flop synchronizer and the three-stage reset synchronizer.
+   * - ``fakeram7_64x256``
+     - Simulation model of the macro (the kit ships an empty stub).
+
+Tile interface
+--------------
+
+The tile is hardened once and placed eight times without parameters, so it
+has no identity of its own: its ring node is addressed by position. All tile
+inputs come from registers in the top and all tile outputs but
+``tape_wr_*`` leave from registers in the tile. Pulses are one cycle long.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 66
+
+   * - Port
+     - Dir
+     - Function
+   * - ``clk``
+     - in
+     - Core clock, not gated. The tile's own root clock gate is the first cell behind it.
+   * - ``rst``
+     - in
+     - Core reset, active high, synchronous, from the top's synchronizer. Registered once in the tile on the ungated clock.
+   * - ``ring_clk``, ``ring_rst``
+     - in
+     - Ring clock and ring reset, active high, synchronous; the reset is registered once in the tile.
+   * - ``feed_load``
+     - in
+     - This tile captures ``feed_data`` into its current chunk buffer as beat ``feed_beat``.
+   * - ``feed_data[255:0]``
+     - in
+     - Broadcast beat.
+   * - ``feed_beat[1:0]``
+     - in
+     - Beat index in the chunk.
+   * - ``feed_end``
+     - in
+     - Last beat of the chunk; ``feed_beats``, ``feed_escape``, ``feed_scalar``, ``feed_first`` and ``feed_last`` are valid with it.
+   * - ``feed_beats[2:0]``
+     - in
+     - Valid beats in the chunk, 1 to 4.
+   * - ``feed_escape``, ``feed_scalar``
+     - in
+     - Carry bits of the chunk.
+   * - ``feed_first``, ``feed_last``
+     - in
+     - The chunk is its stream's first or last.
+   * - ``feed_credit``
+     - out
+     - Pulse: a chunk buffer has become free. The dealer starts with two credits per tile.
+   * - ``tape_buf_free[1:0]``
+     - in
+     - Levels from the top: tape buffer ``b`` is free.
+   * - ``tape_claim``, ``tape_claim_buf``
+     - out
+     - Pulse: the tile takes tape buffer ``tape_claim_buf`` for the chunk it starts. The top clears the buffer's free flag.
+   * - ``tape_wr_valid``
+     - out
+     - The queue's head word is presented.
+   * - ``tape_wr_addr[5:0]``
+     - out
+     - ``{buffer, lane, word[3:0]}``.
+   * - ``tape_wr_data[255:0]``
+     - out
+     - Eight internal entries.
+   * - ``tape_wr_ack``
+     - in
+     - The word presented in this cycle is written at the coming edge (no read this cycle); the tile pops it.
+   * - ``res_valid``
+     - out
+     - Pulse: a chunk's result. Sent only after the chunk's last tape word has been acknowledged.
+   * - ``res_buf``
+     - out
+     - Tape buffer that holds the chunk.
+   * - ``res_first``, ``res_last``
+     - out
+     - Copies of the chunk's ``feed_first`` and ``feed_last``.
+   * - ``res_string[1:0]``
+     - out
+     - Bit ``L``: lane ``L`` ends inside a string.
+   * - ``res_delta0[8:0]``, ``res_delta1[8:0]``
+     - out
+     - Depth change of each lane, two's complement.
+   * - ``res_min0[8:0]``, ``res_min1[8:0]``
+     - out
+     - Minimum relative depth of each lane, two's complement, 0 or less.
+   * - ``res_count0[7:0]``, ``res_count1[7:0]``
+     - out
+     - Entries of each lane.
+   * - ``ring_in_valid``, ``ring_in_data[7:0]``
+     - in
+     - Ring bytes from the previous node.
+   * - ``ring_out_valid``, ``ring_out_data[7:0]``
+     - out
+     - Ring bytes to the next node, one ``ring_clk`` cycle later.
+   * - ``scan_en``, ``scan_in[4:0]``, ``scan_out[4:0]``
+     - in/out
+     - Scan: chains 0 to 3 on ``clk``, chain 4 on ``ring_clk``.
+
+A tile uses its chunk buffers and its tape buffers alternately, 0 first after
+reset. It starts a chunk once the chunk is loaded and the tape buffer that is
+next in turn is free, and claims that buffer in the cycle it starts. Since
+chunks are retired in order, chunk ``k`` always lies in tape buffer
+``(k div 8) mod 2`` of tile ``k mod 8``.
+
+The internal tape entry is 32 bits: ``kind`` in bits 31:28 (codes as in
+Interface, Tape entries), the relative depth in bits 27:19 (nine bits, two's
+complement), zeros in bits 18:7 and the position in bits 6:0. A lane's words
+hold its entries in order, eight a word from slot 0, the last word padded with
+empty entries. Lane ``L``'s word ``w`` of buffer ``b`` is at address
+``{b, L, w}``.
+
+Tile pipeline
+-------------
+
+The lane pipeline is the same for every ``LANE_BYTES`` from 3 to 6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - fetch
+     - ``LANE_BYTES`` bytes from the chunk buffer are registered, with bytes past the chunk's valid beats marked invalid.
+   * - scan
+     - Both lanes: classes, escapes, string state, tokens and depths for the registered bytes, with the state carried from the previous cycle. Tokens are registered.
+   * - pack
+     - Each lane's tokens are compacted into its packer; a full word goes to the write queue.
+
+A chunk of ``B`` valid bytes takes ``ceil(B / LANE_BYTES)`` scan cycles. The
+next chunk's fetch follows the last fetch of the previous one without a gap,
+as long as it is loaded and its tape buffer is free. When the write queue
+cannot take a word, both lanes stall.
+
+Merge
+-----
+
+The merge keeps sixteen result slots, two for each tile, indexed by tape
+buffer, so every chunk that a tile can have finished has a place. The oldest
+unresolved chunk ``k`` is in slot (``k mod 8``, ``(k div 8) mod 2``). In one
+cycle the merge resolves the start state of chunk ``k`` and of every later
+chunk whose result is present, up to ``k+7``, by a chain of 2:1 selections. In
+the next cycle it adds the chosen lanes' depth changes to form the bases.
+Then, chunk by chunk, it reads the chosen lane's words, ``ceil(n/8)`` for ``n``
+entries, on bus W for even tiles and bus E for odd tiles. The last, partial
+word of one chunk and the first word of the next can be read in the same
+cycle. A chunk whose chosen lane has no entries is retired at resolution; any
+other is retired when its last word has been read. Retiring sets the tape
+buffer's free flag.
+
+Latency from a result at the tile port to its first word at ``out_data``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - 0
+     - tile result registered at the tile port
+   * - 1
+     - merge registers the result after the spine wires
+   * - 2
+     - start state resolved, first read address and lane registered
+   * - 3
+     - tape SRAM samples the address
+   * - 4
+     - read word registered in the merge
+   * - 5
+     - depth and offset applied, entries in the realigner
+   * - 6
+     - output register loaded, ``out_valid`` high
+
+The bound is eight edges. The realigner sends a padded word when its oldest
+entry entered it two cycles earlier and no full word is ready, so a sparse
+chunk is never held behind the chunks that follow it.
+
+Throughput
+----------
+
+Within a stream the input runs at 32 bytes per cycle while the text has at
+most one token per ``LANE_BYTES`` bytes on average: eight tiles parse
+``8 x LANE_BYTES`` bytes per cycle, and the output carries eight entries per
+cycle. The tape SRAM port takes one write a cycle; the lane with the wrong
+start state can find a token on every byte of a string, so dense strings slow
+the tile but never lose entries.
+
+Each stream end costs up to one window. Back-to-back streams of ``L`` bytes
+are accepted at no less than ``L / (ceil(L/32) + 6)`` bytes per cycle in steady
+state, when the output is not held back.
+
+Clocking and reset
+------------------
+
+``clk`` enters at the south edge beside the streams and runs up the spine. The
+top has one clock gate per SRAM, gates for its own units, and drives each
+tile's ``clk`` pin ungated; every tile's root clock gate opens during reset,
+while a chunk is being loaded (``feed_load``), and while the tile is busy
+(a loaded chunk, parsing, a queued word or a pending result). Inside the tile
+further gates cover the chunk buffers, the lanes and the packers. Every gate
+enable includes the reset, and in shift mode ``scan_en`` opens every gate.
+
+Events from the top that a tile must capture arrive only while its gate is
+open: ``feed_load`` opens it itself, and ``tape_buf_free`` and
+``tape_wr_ack`` matter only while the tile is busy. The tape buffer-free flags
+live in the top beside each tape SRAM for this reason.
+
+``ring_clk`` drives the ring nodes. Ring-to-core commands use a four-phase
+request and acknowledge handshake through two-flop synchronizers; a command is
+the rising edge of the synchronized request, so a reset that returns a request
+to 0 never creates one. While the core is in reset, its edge detector loads the
+synchronized request, so a request held across the core reset is dropped. Core
+status reaches the ring as a snapshot: the ring raises a request, the core
+captures the status into a hold register on the request's rising edge and
+raises the acknowledge, and the ring copies the hold register once the
+acknowledge arrives. The hold register is stable while the acknowledge is
+high. The ring side also synchronizes the core reset and treats its snapshot
+as invalid while it sees it.
+
+Both resets use three-stage synchronizers. Handshake flops of the ports
+(``in_ready``, ``out_valid``, ``ring_out_valid`` and the input pin registers)
+are held in reset while either of the last two stages is low, so they stop
+before the logic is reset and start after it leaves reset. Each tile
+registers the core and ring resets once. Minimum lengths are in the Interface
+document.
+
+Scan
+----
+
+Every flop is a scan flop. Chains never mix clock domains. The tile has five
+chains: four on ``clk`` and one on ``ring_clk``. The top has 45 scan ports:
+chains 0 to 3 are the top's own ``clk`` flops, chain 4 its ``ring_clk`` flops,
+and chain ``5 + 5t + c`` is chain ``c`` of tile ``t``. No chain is longer than
+1,200 flops.
+
+Floorplan
+---------
+
+The block is about 290 um wide and 345 um tall (aspect 1.2), to be resized
+after the first synthesis. North is up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Region
+     - Contents
+   * - south band, 55 um
+     - Stream pins in the middle of the south edge (``in_data[i]`` and ``out_data[i]`` adjacent, bit 0 west), port registers along them, splitter west, merge east, staging SRAMs at the band's ends with pins facing inward, ``clk`` and ``rst_n`` at the centre.
+   * - spine, about 30 um, centre
+     - Feed bus and its taps, control, BIST broadcast.
+   * - SRAM columns
+     - Tape SRAMs beside their tiles, pins facing the tile (west column R0, east column MY).
+   * - tile columns
+     - Tiles 0, 2, 4, 6 west (R0) and 1, 3, 5, 7 east (MY), tiles 0 and 1 in the south row, channels of at most 10 um between tiles.
+   * - north edge
+     - Ring and scan pins, node 0 and the BIST controller at the spine's north end.
+
+A tile is about 90 x 66 um at 60% utilization, with its pins on the edge that
+faces the spine. The tape write port faces its SRAM's pins across a 6 um
+channel that holds the SRAM wrapper. Tiles route on M1 to M6 with supply pins
+on M6 straps. The top routes on M1 to M7 with M7 straps over the tiles, and M8
+and M9 carry power from a bump array with a bump per rail every 50 um.
+
+Static IR drop: 3% per rail at 1.25 times the workload's power is 2.4% at the
+workload's power, shared as 2.1% for the top's grid and 0.3% inside a tile.
+Each SRAM counts as 4 mW at full access (an estimate; the macro has only a
+typical view).
+
+Tile port budgets
+-----------------
+
+Tile port delays are derived from the top's paths at the slow corner. Feed and
+control inputs leave top registers in the spine and cross up to 150 um of
+spine and channel: 60 ps clock-to-output, about 190 ps of buffered wire, so
+the tile's input delay is 300 ps, leaving 670 ps inside the tile after the
+30 ps uncertainty. ``tape_wr_ack`` is decoded from the merge's registered read
+enable in the wrapper beside the tile: input delay 350 ps. Tile outputs go to
+a top register in the spine (``res_*``, ``feed_credit``, ``tape_claim*``) with
+output delay 400 ps; ``tape_wr_*`` go through the wrapper's multiplexer to the
+SRAM's pins, which need 50 ps of setup plus the 10% derate on a typical-only
+view, output delay 450 ps. Ring ports use 50% of the ring period.

@@ -1,0 +1,303 @@
+Unit interfaces
+===============
+
+This document lists the ports between the top's units. Tile ports are in the
+specification, Tile interface. Resets inside the block are active high and
+synchronous. Unless a row says otherwise, an output leaves a register.
+
+Shared wrappers
+---------------
+
+.. list-table:: ``jtok_clock_gate``
+   :header-rows: 1
+   :widths: 24 8 68
+
+   * - Port
+     - Dir
+     - Function
+   * - ``clk``
+     - in
+     - Clock.
+   * - ``enable``
+     - in
+     - Functional enable for the next edge.
+   * - ``scan_en``
+     - in
+     - Opens the gate in shift mode.
+   * - ``gclk``
+     - out
+     - Gated clock (``ICGx1_ASAP7_75t_R``: ``CLK``, ``ENA``, ``SE``, ``GCLK``).
+
+.. list-table:: ``jtok_sync`` (parameter ``WIDTH``)
+   :header-rows: 1
+   :widths: 24 8 68
+
+   * - Port
+     - Dir
+     - Function
+   * - ``clk``
+     - in
+     - Destination clock.
+   * - ``d[WIDTH-1:0]``
+     - in
+     - Signal from another domain, or an asynchronous pin.
+   * - ``q[WIDTH-1:0]``
+     - out
+     - After two flops of ``clk``, no reset.
+
+.. list-table:: ``jtok_reset_sync``
+   :header-rows: 1
+   :widths: 24 8 68
+
+   * - Port
+     - Dir
+     - Function
+   * - ``clk``
+     - in
+     - Clock of the domain.
+   * - ``rst_n_pin``
+     - in
+     - Reset pin, active low, asynchronous.
+   * - ``rst_port``
+     - out
+     - Active high while stage 2 or stage 3 is low: port handshake flops.
+   * - ``rst``
+     - out
+     - Active high while stage 3 is low: logic.
+
+The three stages have no reset of their own; they shift the pin's level.
+
+Ring node
+---------
+
+``jtok_ring_node`` serves node 0 and the tiles' nodes. Parameters: ``ID``
+(32 bits), ``HAS_CMD`` (node 0 has the ``BIST_CTRL`` command register at
+address 0x02), ``STATUS_BASE`` (address of the first core-status register)
+and ``STATUS_COUNT`` (number of 32-bit core-status registers).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 8 60
+
+   * - Port
+     - Dir
+     - Function
+   * - ``ring_clk``, ``ring_rst``
+     - in
+     - Ring clock and reset.
+   * - ``ring_in_valid``, ``ring_in_data[7:0]``
+     - in
+     - Bytes from the previous stage.
+   * - ``ring_out_valid``, ``ring_out_data[7:0]``
+     - out
+     - Bytes to the next stage, one cycle later.
+   * - ``clk``, ``rst``
+     - in
+     - Core clock (ungated) and core reset.
+   * - ``core_status[32*STATUS_COUNT-1:0]``
+     - in
+     - Core-domain status, captured on each snapshot request.
+   * - ``cmd_start``
+     - out
+     - Core domain: one-cycle pulse per accepted ``BIST_CTRL`` write of bit 0. Tied low when ``HAS_CMD`` is 0.
+
+The node's core side is a handful of flops on the ungated clock (request
+synchronizer, edge detector, acknowledge) and the hold register, whose clock
+is enabled only on capture.
+
+SRAM wrappers
+-------------
+
+BIST broadcast, common to both wrappers (from ``jtok_mbist``, all registered):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 8 60
+
+   * - Port
+     - Dir
+     - Function
+   * - ``bist_active``
+     - in
+     - BIST owns the SRAM; functional requests are ignored.
+   * - ``bist_ce``, ``bist_we``, ``bist_addr[5:0]``, ``bist_wbit``
+     - in
+     - BIST access; the write word is ``bist_wbit`` in every bit.
+   * - ``bist_check``, ``bist_expect``
+     - in
+     - Compare the read word returned in this cycle (from the access one cycle earlier) with ``bist_expect`` in every bit.
+   * - ``bist_clear``
+     - in
+     - Clear the fail flag (at BIST start).
+   * - ``bist_fail``
+     - out
+     - Sticky fail flag.
+   * - ``scan_en``
+     - in
+     - Opens the SRAM's clock gate in shift mode.
+
+``jtok_stage_wrap`` (``u_stage0``, ``u_stage1``): ``wr_en``, ``wr_addr[5:0]``,
+``wr_data[255:0]``, ``rd_en``, ``rd_addr[5:0]`` in, ``rd_data[255:0]`` out (the
+macro's output, valid in the cycle after ``rd_en``). A write wins over a read in
+the same cycle; the dealer never asks for both. The macro's instance inside the
+wrapper is ``u_ram``.
+
+``jtok_tape_wrap`` (``u_tape0`` to ``u_tape7``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 8 60
+
+   * - Port
+     - Dir
+     - Function
+   * - ``clk``, ``rst``
+     - in
+     - Core clock and reset.
+   * - ``tile_wr_valid``, ``tile_wr_addr[5:0]``, ``tile_wr_data[255:0]``
+     - in
+     - From the tile's write queue.
+   * - ``tile_wr_ack``
+     - out
+     - ``tile_wr_valid`` and no read in this cycle and not ``bist_active`` (combinational).
+   * - ``tile_claim``, ``tile_claim_buf``
+     - in
+     - From the tile: clear that buffer's free flag.
+   * - ``buf_free[1:0]``
+     - out
+     - Buffer-free flags, 1 after reset.
+   * - ``rd_en``, ``rd_addr[5:0]``
+     - in
+     - From the merge's registers, straight to the macro.
+   * - ``release_en``, ``release_buf``
+     - in
+     - From the merge: set that buffer's free flag.
+   * - ``bus_in[255:0]``
+     - in
+     - Read bus from the previous wrapper in the chain (0 at the chain's end).
+   * - ``bus_out[255:0]``
+     - out
+     - ``bus_in`` ORed with the macro's output when this wrapper was read one cycle earlier (combinational).
+
+Bus W chains ``u_tape6``, ``u_tape4``, ``u_tape2``, ``u_tape0`` from north to
+south and ends in the merge; bus E does the same for 7, 5, 3, 1.
+
+Splitter, dealer and merge
+--------------------------
+
+``jtok_splitter``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 8 60
+
+   * - Port
+     - Dir
+     - Function
+   * - ``clk``, ``rst``, ``rst_port``
+     - in
+     - Clock, logic reset, port reset.
+   * - ``in_valid``, ``in_ready``, ``in_data``, ``in_last``, ``in_count``
+     - in/out
+     - The input pins; ``in_ready`` is the pin's register.
+   * - ``hold``
+     - in
+     - From ``jtok_mbist``: keep ``in_ready`` low.
+   * - ``st_wr_en[1:0]``, ``st_wr_addr[5:0]``, ``st_wr_data[255:0]``
+     - out
+     - Staging write, one SRAM at a time (beat parity).
+   * - ``desc_valid``, ``desc_beats[2:0]``, ``desc_escape``, ``desc_scalar``, ``desc_first``, ``desc_last``
+     - out
+     - Head of the chunk descriptor queue; a window's descriptor appears once its last beat is written.
+   * - ``desc_pop``
+     - in
+     - The dealer takes the head descriptor.
+   * - ``beat_free``
+     - in
+     - The dealer has read one staged beat; its slot is free.
+   * - ``beats_accepted[31:0]``
+     - out
+     - Beats accepted since reset, wraps.
+   * - ``idle``
+     - out
+     - Input register, staging and descriptor queue are empty.
+
+``jtok_dealer``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 8 60
+
+   * - Port
+     - Dir
+     - Function
+   * - ``clk``, ``rst``
+     - in
+     - Clock and logic reset.
+   * - ``desc_*``, ``desc_pop``, ``beat_free``
+     - in/out
+     - As at the splitter.
+   * - ``st_wr_en[1:0]``
+     - in
+     - The splitter writes this SRAM in this cycle; a read of it waits.
+   * - ``st_rd_en[1:0]``, ``st_rd_addr[5:0]``, ``st_rd_data0[255:0]``, ``st_rd_data1[255:0]``
+     - in/out
+     - Staging reads; data one cycle after the request.
+   * - ``feed_load[7:0]``, ``feed_data[255:0]``, ``feed_beat[1:0]``, ``feed_end``, ``feed_beats[2:0]``, ``feed_escape``, ``feed_scalar``, ``feed_first``, ``feed_last``
+     - out
+     - Feed bus to the tiles.
+   * - ``feed_credit[7:0]``
+     - in
+     - Chunk-buffer credits returned by the tiles.
+   * - ``dealt``
+     - out
+     - Pulse: a chunk's last beat went out on the feed bus.
+   * - ``idle``
+     - out
+     - No read in flight and every tile holds both credits.
+
+``jtok_merge``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 8 60
+
+   * - Port
+     - Dir
+     - Function
+   * - ``clk``, ``rst``, ``rst_port``
+     - in
+     - Clock, logic reset, port reset.
+   * - ``res_valid[7:0]``, ``res_buf[7:0]``, ``res_first[7:0]``, ``res_last[7:0]``, ``res_string[15:0]``, ``res_delta0[71:0]``, ``res_delta1[71:0]``, ``res_min0[71:0]``, ``res_min1[71:0]``, ``res_count0[63:0]``, ``res_count1[63:0]``
+     - in
+     - Tile results, tile ``t`` in slice ``t`` of each vector.
+   * - ``dealt``
+     - in
+     - From the dealer, to count chunks in flight.
+   * - ``rd_en[7:0]``, ``rd_addr_w[5:0]``, ``rd_addr_e[5:0]``
+     - out
+     - Tape reads; one SRAM per bus per cycle.
+   * - ``release_en[7:0]``, ``release_buf[7:0]``
+     - out
+     - Tape buffer releases.
+   * - ``bus_w[255:0]``, ``bus_e[255:0]``
+     - in
+     - Read buses, one cycle after the read.
+   * - ``hold``
+     - in
+     - From ``jtok_mbist``: keep ``out_valid`` low.
+   * - ``out_valid``, ``out_ready``, ``out_data[255:0]``
+     - in/out
+     - The output pins; ``out_valid`` and ``out_data`` are the pins' registers.
+   * - ``streams_done[31:0]``, ``last_errors[3:0]``
+     - out
+     - Streams completed since reset and the last end entry's flags.
+   * - ``idle``
+     - out
+     - No chunk in flight, no result held, realigner, output and skid registers empty.
+
+``jtok_mbist``: ``clk``, ``rst``, ``start`` (from node 0), ``core_idle`` (AND of
+the units' ``idle`` outputs and the input register), the BIST broadcast above,
+``fail[9:0]`` from the wrappers, ``hold`` (to the splitter and merge), and
+``running``, ``done``, ``refused``, ``pass``, ``fail_bits[9:0]`` for
+``BIST_STATUS``.
