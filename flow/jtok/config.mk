@@ -1,0 +1,61 @@
+export DESIGN_NAME = jtok
+export PLATFORM = asap7
+
+JTOK_ROOT := $(abspath $(dir $(DESIGN_CONFIG))../..)
+export JTOK_ROOT
+
+# design
+# jtok_tile and the SRAM are black boxes read from their Liberty views. The
+# tile's own RTL stays out of the list, because slang would otherwise hand
+# the tile's generate variable to the black box as a parameter, which the
+# hierarchy check rejects.
+export SYNTH_HDL_FRONTEND = slang
+TILE_RTL = $(JTOK_ROOT)/rtl/jtok_tile.sv $(wildcard $(JTOK_ROOT)/rtl/jtok_tile_*.sv) $(JTOK_ROOT)/rtl/jtok_lane.sv
+export VERILOG_FILES = $(sort $(filter-out $(TILE_RTL),$(wildcard $(JTOK_ROOT)/rtl/jtok*.sv)))
+export SDC_FILE = $(JTOK_ROOT)/constraints/jtok_func.sdc
+
+# hardened tile and SRAM views
+JTOK_TILE_VIEWS ?= $(JTOK_ROOT)/build/flow/jtok_tile/results/asap7/jtok_tile/base
+SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export ADDITIONAL_LEFS = $(JTOK_TILE_VIEWS)/jtok_tile.lef $(SRAM_LEF)
+export ADDITIONAL_LIBS = $(JTOK_TILE_VIEWS)/jtok_tile_slow.lib $(SRAM_LIB)
+
+# libraries and corners
+# The SRAM has a typical view only, so the same file serves both corners.
+export ASAP7_USE_VT = LVT RVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(JTOK_TILE_VIEWS)/jtok_tile_slow.lib $(SRAM_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(JTOK_TILE_VIEWS)/jtok_tile_fast.lib $(SRAM_LIB)
+
+# synthesis
+export SYNTH_SCRIPT = $(JTOK_ROOT)/flow/common/synth.tcl
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export CLOCKGATE_MIN_FLOPS = 4
+
+# floorplan
+# Width: two columns of tile (90), port channel (6) and SRAM (33.25) beside a
+# 30 um spine, 288.5 in all, rounded up to whole sites. Height: the south band
+# (55), four tile rows (66) with three channels of 8.1, and 2.3 at the north
+# edge for the ring and scan pins, 345.6 or 1,280 rows in all. Aspect 1.20.
+export DIE_AREA = 0 0 290.736 347.76
+export CORE_AREA = 1.08 1.08 289.656 346.68
+export JTOK_BAND_HEIGHT = 55
+export JTOK_ROW_CHANNEL = 8.1
+export JTOK_PORT_CHANNEL = 6
+export MACRO_PLACEMENT_TCL = $(JTOK_ROOT)/flow/jtok/macro_place.tcl
+export IO_CONSTRAINTS = $(JTOK_ROOT)/flow/jtok/pins.tcl
+export PDN_TCL = $(JTOK_ROOT)/flow/jtok/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Rows stop 1 um short of a macro, so that its M4 pins keep their access and
+# the 6 um port channel still holds 4 um of rows for the SRAM wrapper.
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+
+# placement
+export PLACE_DENSITY = 0.60

@@ -1,0 +1,45 @@
+export DESIGN_NAME = jtok_tile
+export PLATFORM = asap7
+
+JTOK_ROOT := $(abspath $(dir $(DESIGN_CONFIG))../..)
+export JTOK_ROOT
+
+# design
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(sort \
+  $(JTOK_ROOT)/rtl/jtok_tile.sv \
+  $(wildcard $(JTOK_ROOT)/rtl/jtok_tile_*.sv) \
+  $(JTOK_ROOT)/rtl/jtok_lane.sv \
+  $(JTOK_ROOT)/rtl/jtok_clock_gate.sv \
+  $(JTOK_ROOT)/rtl/jtok_sync.sv \
+  $(wildcard $(JTOK_ROOT)/rtl/jtok_ring_*.sv))
+export SDC_FILE = $(JTOK_ROOT)/constraints/jtok_tile_func.sdc
+
+# libraries and corners
+# LVT comes first so that flops, clock buffers and tie cells are LVT. RVT
+# stays loaded for the clock gate and the port driver named in the RTL and SDC.
+export ASAP7_USE_VT = LVT RVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# synthesis
+export SYNTH_SCRIPT = $(JTOK_ROOT)/flow/common/synth.tcl
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export CLOCKGATE_MIN_FLOPS = 4
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(JTOK_ROOT)/flow/common/scan_connect.tcl
+export CORE_UTILIZATION = 60
+export CORE_ASPECT_RATIO = 0.74
+export CORE_MARGIN = 1.08
+export FOOTPRINT_TCL = $(JTOK_ROOT)/flow/jtok_tile/floorplan.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export PDN_TCL = $(JTOK_ROOT)/flow/jtok_tile/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.66

@@ -1,0 +1,108 @@
+module jtok_tile_queue (
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                scan_en,
+
+  input  logic                push,
+  input  logic [5:0]          push_addr,
+  input  logic [7:0][19:0]    push_word,
+  input  logic                ack,
+
+  output logic                room,
+  output logic [2:0]          words,
+  output logic [1:0]          holds_buf,
+
+  output logic                head_valid,
+  output logic [5:0]          head_addr,
+  output logic [7:0][19:0]    head_word
+);
+
+  // slot 0 is the head, valid slots form a prefix
+  logic [3:0]                 valid;
+  logic [3:0][5:0]            slot_addr;
+  logic [3:0][7:0][19:0]      slot_word;
+  logic [4:0]                 valid_above;
+  logic [4:0]                 valid_below;
+  logic                       pop;
+  logic [3:0]                 write;
+  logic [2:0]                 shift;
+  logic [3:0]                 valid_next;
+
+  assign valid_above = {1'b0, valid};
+  assign valid_below = {valid, 1'b1};
+  assign pop = ack && valid[0];
+  assign room = !valid[3];
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      shift[i] = pop && valid[i+1];
+    end
+    for (int i = 0; i < 4; i++) begin
+      if (pop) begin
+        write[i] = valid_above[i+1] || (push && valid[i]);
+        valid_next[i] = valid_above[i+1] || (push && valid[i]);
+      end else begin
+        write[i] = push && !valid[i] && valid_below[i];
+        valid_next[i] = valid[i] || (push && valid_below[i]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid <= 4'd0;
+    end else begin
+      valid <= valid_next;
+    end
+  end
+
+  // slot registers, each behind its own gate
+  for (genvar i = 0; i < 4; i++) begin : g_slot
+    logic             slot_clk;
+    logic [5:0]       addr;
+    logic [7:0][19:0] word;
+
+    jtok_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (rst || write[i]),
+      .scan_en (scan_en),
+      .gclk    (slot_clk)
+    );
+
+    if (i < 3) begin : g_shift
+      always_ff @(posedge slot_clk) begin
+        if (shift[i]) begin
+          addr <= slot_addr[i+1];
+          word <= slot_word[i+1];
+        end else begin
+          addr <= push_addr;
+          word <= push_word;
+        end
+      end
+    end else begin : g_last
+      always_ff @(posedge slot_clk) begin
+        addr <= push_addr;
+        word <= push_word;
+      end
+    end
+
+    assign slot_addr[i] = addr;
+    assign slot_word[i] = word;
+  end
+
+  always_comb begin
+    words = 3'd0;
+    holds_buf = 2'b00;
+    for (int i = 0; i < 4; i++) begin
+      words = words + {2'd0, valid[i]};
+      if (valid[i]) begin
+        holds_buf[slot_addr[i][5]] = 1'b1;
+      end
+    end
+  end
+
+  assign head_valid = valid[0];
+  assign head_addr = slot_addr[0];
+  assign head_word = slot_word[0];
+
+endmodule
