@@ -76,8 +76,8 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # stable. The bound keeps each path within one core period, well inside the
 # two ring cycles that the handshake allows, and hold is not checked because
 # the clocks are asynchronous.
-set to_ring [get_pins -of_objects [get_cells {u_ring.u_cmd_ack_sync.stage1* u_ring.u_core_rst_sync.stage1* u_ring.u_snapshot_ack_sync.stage1* u_ring.shadow*}] -filter "lib_pin_name == D"]
-set to_core [get_pins -of_objects [get_cells {u_ring.u_cmd_req_sync.stage1* u_ring.u_snapshot_req_sync.stage1*}] -filter "lib_pin_name == D"]
+set to_ring [get_pins -of_objects [get_cells {u_ring.g_cmd.u_cmd_ack_sync.stage1* u_ring.u_core_rst_sync.stage1* u_ring.u_snapshot_ack_sync.stage1* u_ring.shadow*}] -filter "lib_pin_name == D"]
+set to_core [get_pins -of_objects [get_cells {u_ring.g_cmd.u_cmd_req_sync.stage1* u_ring.u_snapshot_req_sync.stage1*}] -filter "lib_pin_name == D"]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to $to_ring
 set_false_path -hold -from [get_clocks clk] -to $to_ring
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to $to_core

@@ -71,8 +71,8 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # first stage of a two-flop synchronizer or on the snapshot register, which
 # the handshake loads only while its source is stable. The functional bound
 # of 1000 ps is kept, and hold is not checked.
-set to_ring [get_pins -of_objects [get_cells {u_ring.u_cmd_ack_sync.stage1* u_ring.u_core_rst_sync.stage1* u_ring.u_snapshot_ack_sync.stage1* u_ring.shadow*}] -filter "lib_pin_name == D"]
-set to_core [get_pins -of_objects [get_cells {u_ring.u_cmd_req_sync.stage1* u_ring.u_snapshot_req_sync.stage1*}] -filter "lib_pin_name == D"]
+set to_ring [get_pins -of_objects [get_cells {u_ring.g_cmd.u_cmd_ack_sync.stage1* u_ring.u_core_rst_sync.stage1* u_ring.u_snapshot_ack_sync.stage1* u_ring.shadow*}] -filter "lib_pin_name == D"]
+set to_core [get_pins -of_objects [get_cells {u_ring.g_cmd.u_cmd_req_sync.stage1* u_ring.u_snapshot_req_sync.stage1*}] -filter "lib_pin_name == D"]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to $to_ring
 set_false_path -hold -from [get_clocks clk] -to $to_ring
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to $to_core

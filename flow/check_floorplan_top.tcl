@@ -215,13 +215,19 @@ foreach net_name {VDD VSS} {
   verdict [expr {[llength $loose] == 0}] "$net_name pin of every macro on net $net_name $loose"
 }
 
-# Connectivity is traced from the M9 straps, so a macro whose grid never
-# reaches its pins is reported by name.
+# macro supply connectivity
+# Standard cells are dropped from this session's copy of the design first,
+# because after global placement they are off their rows and would bury any
+# macro or tap that the grid misses. The database on disk is not written.
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && ![string match *TAPCELL* [$master getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
 foreach net_name {VDD VSS} {
-  set log [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] check_floorplan_top_[pid].log]
-  set ok [expr {![catch {check_power_grid -net $net_name -error_file $log}]}]
-  verdict $ok "$net_name grid reaches every instance (check_power_grid)"
-  file delete -force $log
+  set ok [expr {![catch {check_power_grid -net $net_name}]}]
+  verdict $ok "$net_name grid reaches every tile, SRAM and tap cell from the M9 straps"
 }
 
 if {$failed} {

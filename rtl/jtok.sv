@@ -50,7 +50,8 @@ module jtok (
   logic [5:0]   st_wr_addr;
   logic [255:0] st_wr_data;
   logic [1:0]   st_rd_en;
-  logic [5:0]   st_rd_addr;
+  logic [5:0]   st_rd_addr0;
+  logic [5:0]   st_rd_addr1;
   logic [255:0] st_rd_data0;
   logic [255:0] st_rd_data1;
   logic         desc_valid;
@@ -106,7 +107,7 @@ module jtok (
     .wr_addr     (st_wr_addr),
     .wr_data     (st_wr_data),
     .rd_en       (st_rd_en[0]),
-    .rd_addr     (st_rd_addr),
+    .rd_addr     (st_rd_addr0),
     .rd_data     (st_rd_data0),
     .bist_active (bist_active),
     .bist_ce     (bist_ce),
@@ -127,7 +128,7 @@ module jtok (
     .wr_addr     (st_wr_addr),
     .wr_data     (st_wr_data),
     .rd_en       (st_rd_en[1]),
-    .rd_addr     (st_rd_addr),
+    .rd_addr     (st_rd_addr1),
     .rd_data     (st_rd_data1),
     .bist_active (bist_active),
     .bist_ce     (bist_ce),
@@ -169,7 +170,8 @@ module jtok (
     .desc_pop    (desc_pop),
     .st_wr_en    (st_wr_en),
     .st_rd_en    (st_rd_en),
-    .st_rd_addr  (st_rd_addr),
+    .st_rd_addr0 (st_rd_addr0),
+    .st_rd_addr1 (st_rd_addr1),
     .st_rd_data0 (st_rd_data0),
     .st_rd_data1 (st_rd_data1),
     .feed_load   (feed_load),

@@ -23,8 +23,7 @@ module jtok_splitter (
   output logic         idle
 );
 
-  // trailing backslash run of one beat as {all backslashes, odd length},
-  // merged pairwise from byte 31 down so the depth is five mux levels
+  // trailing backslash run, {all backslashes, odd length}
   function automatic logic [1:0] trailing_run(input logic [31:0] backslash);
     logic [31:0] all_set;
     logic [31:0] odd_run;
@@ -129,11 +128,32 @@ module jtok_splitter (
     end
   end
 
+  // beat counter
+  // The carries are formed per nibble and across nibbles to keep the 32-bit
+  // increment to a few gate levels. A plain adder maps to a ripple chain.
+  logic [7:0]  nibble_full;
+  logic [7:0]  nibble_carry;
+  logic [31:0] count_carry;
+
+  always_comb begin
+    for (int n = 0; n < 8; n++) begin
+      nibble_full[n] = &beats_accepted[4*n +: 4];
+      nibble_carry[n] = 1'b1;
+      for (int m = 0; m < n; m++) begin
+        nibble_carry[n] = nibble_carry[n] && nibble_full[m];
+      end
+      count_carry[4*n] = nibble_carry[n];
+      count_carry[4*n+1] = nibble_carry[n] && beats_accepted[4*n];
+      count_carry[4*n+2] = nibble_carry[n] && &beats_accepted[4*n +: 2];
+      count_carry[4*n+3] = nibble_carry[n] && &beats_accepted[4*n +: 3];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       beats_accepted <= '0;
     end else if (beat_valid) begin
-      beats_accepted <= beats_accepted + 32'd1;
+      beats_accepted <= beats_accepted ^ count_carry;
     end
   end
 
@@ -188,7 +208,7 @@ module jtok_splitter (
     end
   end
 
-  // a short beat ends in spaces, so it has no trailing backslash and no scalar carry
+  // a short beat ends in spaces and carries neither a backslash run nor a scalar
   always_ff @(posedge write_gclk) begin
     st_wr_addr <= beat_number[6:1];
     st_wr_data <= blanked;
@@ -245,6 +265,7 @@ module jtok_splitter (
   logic [6:0] head_next;
   logic       queue_gclk;
 
+  // head register, loaded straight from a push into an empty queue
   always_comb begin
     if (push && queue_count == {5'd0, desc_pop}) begin
       head_next = push_entry;

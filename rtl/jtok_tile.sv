@@ -1,5 +1,5 @@
 module jtok_tile #(
-  parameter int LANE_BYTES = 4
+  parameter int LANE_BYTES = 6
 ) (
   input  logic         clk,
   input  logic         rst,

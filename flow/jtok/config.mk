@@ -53,7 +53,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Rows stop 1 um short of a macro, so that its M4 pins keep their access and
-# the 6 um port channel still holds 4 um of rows for the SRAM wrapper.
+# the 6 um port channel still holds 3.8 um of rows for the SRAM wrapper.
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 0.54
 

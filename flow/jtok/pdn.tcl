@@ -26,8 +26,10 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # tiles
-# The tile's supply pins are its own M6 straps, reached from the M7 mesh.
-define_pdn_grid -name tile -macro -cells jtok_tile -voltage_domains CORE -halo {0 0 0 0}
+# The tile's supply pins are its own M6 straps, reached from the M7 mesh. The
+# 1 um halo keeps the top's M5 and M6 straps off the tile's M4 and M6 signal
+# pins on its spine edge.
+define_pdn_grid -name tile -macro -cells jtok_tile -voltage_domains CORE -halo {1 1 1 1}
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
 
 # SRAMs

@@ -33,17 +33,13 @@ foreach net_name {VDD VSS} {
     utl::error FLW 911 "no M9 straps on $net_name"
   }
 
-  set first_x [expr {$center_x + [dict get $shift $net_name] - $pitch * floor(($center_x - $die_x0) / $pitch)}]
-  set first_y [expr {$center_y + [dict get $shift $net_name] - $pitch * floor(($center_y - $die_y0) / $pitch)}]
+  set base_x [expr {$center_x + [dict get $shift $net_name]}]
+  set base_y [expr {$center_y + [dict get $shift $net_name]}]
+  set first_x [expr {$base_x - $pitch * floor(($base_x - $die_x0) / $pitch)}]
+  set first_y [expr {$base_y - $pitch * floor(($base_y - $die_y0) / $pitch)}]
   set points {}
   for {set bump_x $first_x} {$bump_x <= $die_x1} {set bump_x [expr {$bump_x + $pitch}]} {
-    if {$bump_x < $die_x0} {
-      continue
-    }
     for {set bump_y $first_y} {$bump_y <= $die_y1} {set bump_y [expr {$bump_y + $pitch}]} {
-      if {$bump_y < $die_y0} {
-        continue
-      }
       foreach strap $straps {
         lassign $strap x0 y0 x1 y1
         if {$x1 <= $bump_x - $pad / 2 || $x0 >= $bump_x + $pad / 2} {
@@ -58,7 +54,10 @@ foreach net_name {VDD VSS} {
       }
     }
   }
+  # one line a call, since OpenROAD garbles a long string passed to puts
   puts "sources.$net_name = \["
-  puts "  [join $points ",\n  "],"
+  foreach point $points {
+    puts "  $point,"
+  }
   puts "\]"
 }

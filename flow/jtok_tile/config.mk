@@ -32,6 +32,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 export CLOCKGATE_MIN_FLOPS = 4
 
 # floorplan
+# The outline follows the synthesized area at 60% utilization and is 1.35
+# times as wide as it is tall.
 export PRE_FLOORPLAN_TCL = $(JTOK_ROOT)/flow/common/scan_connect.tcl
 export CORE_UTILIZATION = 60
 export CORE_ASPECT_RATIO = 0.74

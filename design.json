@@ -1,0 +1,96 @@
+{
+  "top": "jtok",
+  "files": [
+    "rtl/jtok_clock_gate.sv",
+    "rtl/jtok_sync.sv",
+    "rtl/jtok_reset_sync.sv",
+    "rtl/jtok_ring_node.sv",
+    "rtl/jtok_lane.sv",
+    "rtl/jtok_tile_chunkbuf.sv",
+    "rtl/jtok_tile_fetch.sv",
+    "rtl/jtok_tile_packer.sv",
+    "rtl/jtok_tile_queue.sv",
+    "rtl/jtok_tile.sv",
+    "rtl/jtok_stage_wrap.sv",
+    "rtl/jtok_tape_wrap.sv",
+    "rtl/jtok_mbist.sv",
+    "rtl/jtok_merge_resolve.sv",
+    "rtl/jtok_merge_reader.sv",
+    "rtl/jtok_merge_realign.sv",
+    "rtl/jtok_merge_output.sv",
+    "rtl/jtok_merge.sv",
+    "rtl/jtok_splitter.sv",
+    "rtl/jtok_dealer.sv",
+    "rtl/jtok.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "jtok_tb",
+    "files": [
+      "tb/jtok_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=edges",
+      "+test=rate",
+      "+test=ring",
+      "+test=bist",
+      "+test=reset",
+      "+test=crossing",
+      "+test=idle",
+      "+test=quarter"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/jtok.py",
+  "macros": [
+    "fakeram7_64x256",
+    "jtok_tile"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/jtok/config.mk",
+    "sdc": [
+      "constraints/jtok_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_bytes_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
