@@ -216,12 +216,9 @@ Output stream
 consumer. Padding only ever follows the entries of a word, never precedes one,
 so a word is a prefix of real entries followed by empty slots.
 
-A word is sent with padding only when one of these holds:
-
-- no chunk is pending anywhere in the block, and the entries held would
-  otherwise wait;
-- the oldest entry held has waited long enough that waiting one more cycle
-  would break the latency bound below.
+A word is sent with padding only when the realigner cannot form a full word
+and its oldest entry has already waited one cycle there, so that a sparse
+chunk is never held behind the chunks that follow it.
 
 ``out_valid`` is a register. Once high it stays high, with ``out_data``
 unchanged, until the word is taken. ``out_ready`` may change in any cycle.
@@ -283,14 +280,17 @@ The target sets ``taken``. For a read it replaces bytes 2 to 5 with the
 register's value. For a write it passes the data unchanged and writes the
 register after byte 5. A read of an address that the node does not have
 returns 0 with ``taken`` set; a write to it, or to a read-only register, is
-ignored. A read of a core-status register while the node has no valid snapshot
-returns 0 with ``not_ready`` set.
+ignored. While the node has no valid snapshot, every read that it takes returns
+``not_ready`` set, because byte 0 leaves the node before the address arrives.
+Such a read still returns ``ID`` and ``SCRATCH``, and returns 0 for a
+core-status register.
 
 Core status reaches the ring as a snapshot. Each node samples its core status
 continuously through a request and acknowledge handshake, so a read returns a
 value taken at most 12 ``ring_clk`` cycles earlier (nominal clocks). A node has
 no valid snapshot from the time its ring side sees the core reset until the
-first snapshot taken after the core reset ends.
+first snapshot taken after the core reset ends, and none after a ring reset
+until its first snapshot, about 3 to 6 ``ring_clk`` cycles later.
 
 .. list-table:: Node 0 (top) registers
    :header-rows: 1

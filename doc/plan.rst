@@ -47,8 +47,7 @@ The merge unit takes each chunk's result. A chunk's start state is the end
 string state, in the lane that matches its own start state, of the chunk
 before it, or outside a string for a stream's first chunk. The merge resolves
 the start states of up to eight consecutive chunks in one cycle, forms their
-depth bases by prefix sum in the next, reads the chosen lane's words from the
-tape SRAMs and realigns the entries into output words. An entry's depth is
+depth bases, reads the chosen lane's words from the tape SRAMs and realigns the entries into output words. An entry's depth is
 the chunk's base plus its relative depth. Its offset is the chunk's index in
 its stream times 128 plus its position.
 
@@ -206,12 +205,16 @@ The lane pipeline is the same for every ``LANE_BYTES`` from 3 to 6:
 
    * - Stage
      - Work
-   * - fetch
-     - ``LANE_BYTES`` bytes from the chunk buffer are registered, with bytes past the chunk's valid beats marked invalid.
-   * - scan
-     - Both lanes: classes, escapes, string state, tokens and depths for the registered bytes, with the state carried from the previous cycle. Tokens are registered.
+   * - fetch 1
+     - An eight-byte group of the chunk buffer is loaded into a 16-byte window, one group a cycle.
+   * - fetch 2
+     - ``LANE_BYTES`` bytes of the window are registered, with bytes past the chunk's valid beats marked invalid. Inside the lane such bytes act as whitespace.
+   * - scan 1
+     - Both lanes: classes, escapes, string state and token kinds for the registered bytes, with the state carried from the previous cycle.
+   * - scan 2
+     - Relative depths of the tokens, depth change and minimum depth (the minimum is carried as its distance below the current depth).
    * - pack
-     - Each lane's tokens are compacted into its packer; a full word goes to the write queue.
+     - Each lane's tokens are compacted into its packer; a full word goes to the write queue, which takes one word a cycle, alternating between lanes when both have one.
 
 A chunk of ``B`` valid bytes takes ``ceil(B / LANE_BYTES)`` scan cycles. The
 next chunk's fetch follows the last fetch of the previous one without a gap,
@@ -225,8 +228,9 @@ The merge keeps sixteen result slots, two for each tile, indexed by tape
 buffer, so every chunk that a tile can have finished has a place. The oldest
 unresolved chunk ``k`` is in slot (``k mod 8``, ``(k div 8) mod 2``). In one
 cycle the merge resolves the start state of chunk ``k`` and of every later
-chunk whose result is present, up to ``k+7``, by a chain of 2:1 selections. In
-the next cycle it adds the chosen lanes' depth changes to form the bases.
+chunk whose result is present, up to ``k+7``, by a chain of 2:1 selections.
+The reader, which passes at most one chunk a cycle, keeps the depth base, the
+chunk index and the error flags as running values, one addition per chunk.
 Then, chunk by chunk, it reads the chosen lane's words, ``ceil(n/8)`` for ``n``
 entries, on bus W for even tiles and bus E for odd tiles. The last, partial
 word of one chunk and the first word of the next can be read in the same
@@ -257,8 +261,9 @@ Latency from a result at the tile port to its first word at ``out_data``:
      - output register loaded, ``out_valid`` high
 
 The bound is eight edges. The realigner sends a padded word when its oldest
-entry entered it two cycles earlier and no full word is ready, so a sparse
-chunk is never held behind the chunks that follow it.
+entry has waited one cycle and no full word is ready, so a sparse chunk is
+never held behind the chunks that follow it. A padded word reaches the pins at
+edge 7.
 
 Throughput
 ----------

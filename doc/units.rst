@@ -3,7 +3,9 @@ Unit interfaces
 
 This document lists the ports between the top's units. Tile ports are in the
 specification, Tile interface. Resets inside the block are active high and
-synchronous. Unless a row says otherwise, an output leaves a register.
+synchronous. Unless a row says otherwise, an output leaves a register. Every
+unit that holds a clock gate also has a ``scan_en`` input, which opens its
+gates in shift mode.
 
 Shared wrappers
 ---------------
@@ -136,7 +138,7 @@ BIST broadcast, common to both wrappers (from ``jtok_mbist``, all registered):
      - in
      - Opens the SRAM's clock gate in shift mode.
 
-``jtok_stage_wrap`` (``u_stage0``, ``u_stage1``): ``wr_en``, ``wr_addr[5:0]``,
+``jtok_stage_wrap`` (``u_stage0``, ``u_stage1``): ``clk``, ``rst``, ``wr_en``, ``wr_addr[5:0]``,
 ``wr_data[255:0]``, ``rd_en``, ``rd_addr[5:0]`` in, ``rd_data[255:0]`` out (the
 macro's output, valid in the cycle after ``rd_en``). A write wins over a read in
 the same cycle; the dealer never asks for both. The macro's instance inside the
@@ -211,16 +213,13 @@ Splitter, dealer and merge
      - Head of the chunk descriptor queue; a window's descriptor appears once its last beat is written.
    * - ``desc_pop``
      - in
-     - The dealer takes the head descriptor.
-   * - ``beat_free``
-     - in
-     - The dealer has read one staged beat; its slot is free.
+     - The dealer takes the head descriptor, at the read of the chunk's last beat (combinational at the dealer).
    * - ``beats_accepted[31:0]``
      - out
      - Beats accepted since reset, wraps.
    * - ``idle``
      - out
-     - Input register, staging and descriptor queue are empty.
+     - Input register, staging and descriptor queue are empty. Staging needs no beat count: a window is read whole before its descriptor is popped, so 32 descriptor slots also bound staging to 128 beats.
 
 ``jtok_dealer``:
 
@@ -234,15 +233,15 @@ Splitter, dealer and merge
    * - ``clk``, ``rst``
      - in
      - Clock and logic reset.
-   * - ``desc_*``, ``desc_pop``, ``beat_free``
+   * - ``desc_*``, ``desc_pop``
      - in/out
      - As at the splitter.
    * - ``st_wr_en[1:0]``
      - in
      - The splitter writes this SRAM in this cycle; a read of it waits.
-   * - ``st_rd_en[1:0]``, ``st_rd_addr[5:0]``, ``st_rd_data0[255:0]``, ``st_rd_data1[255:0]``
+   * - ``st_rd_en[1:0]``, ``st_rd_addr0[5:0]``, ``st_rd_addr1[5:0]``, ``st_rd_data0[255:0]``, ``st_rd_data1[255:0]``
      - in/out
-     - Staging reads; data one cycle after the request.
+     - Staging reads, combinational because they yield to the splitter's write of the same cycle; data one cycle after the request. In a cycle with no staging write the dealer reads the chunk's next two beats at once and holds one in a spare register, which keeps the feed at one beat a cycle after a write falls out of step with the reads.
    * - ``feed_load[7:0]``, ``feed_data[255:0]``, ``feed_beat[1:0]``, ``feed_end``, ``feed_beats[2:0]``, ``feed_escape``, ``feed_scalar``, ``feed_first``, ``feed_last``
      - out
      - Feed bus to the tiles.
