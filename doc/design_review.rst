@@ -22,7 +22,7 @@ First review
      - Back-to-back 160-byte documents: windows aligned to each document load one staging SRAM and the even tiles, capping input at 20 bytes per cycle.
      - high
      - ``in_last`` ends a stream, not a value; windows run continuously through a stream; staging is split by beat parity; the cost of a stream end is bounded in the specification (Throughput).
-     - ``test=values`` (64- and 160-byte values back to back, bytes per cycle) and ``test=short`` (short streams against the stated bound).
+     - ``test=rate`` (64- and 160-byte values back to back at 32.000 bytes per cycle, and short streams against the stated bound).
    * - R2
      - A one-beat last window is parsed over 128 bytes, including stale bytes of an older chunk.
      - high
@@ -32,22 +32,22 @@ First review
      - Chunks inside a 3,000-byte string have no entries in the chosen lane and never free their tape buffer.
      - high
      - Such a chunk is retired at resolution.
-     - ``test=strings`` (strings of 3 KB and more).
+     - ``test=edges`` (strings of 3 KB and more).
    * - R4
      - A tape release reaches a tile whose clock is gated and is lost.
      - high
      - Buffer-free flags live in the top beside the tape SRAM; the tile reads levels and its gate opens for every other top event.
-     - ``test=quarter`` and ``test=gaps`` (idle gaps longer than a chunk).
+     - ``test=quarter`` and ``test=edges`` (idle gaps longer than a chunk).
    * - R5
      - Tiles behind closed clock gates never see the reset.
      - high
      - Every gate enable includes the reset; the tile's reset stage runs on the ungated clock.
-     - Four-state simulation of the RTL after reset; ``test=resets``.
+     - Four-state simulation of the RTL after reset; ``test=reset``.
    * - R6
      - A one-sided reset makes a toggle handshake invent or repeat a command.
      - medium
      - Four-phase handshake whose command is the rising edge of the synchronized request (see the second review, case 2).
-     - ``test=resets`` (each reset alone in every cycle of a ring-to-core and core-to-ring transfer).
+     - ``test=crossing`` (each reset alone across a ring-to-core and a core-to-ring transfer).
    * - R7
      - BIST started during traffic overwrites staged chunks and tapes.
      - medium
@@ -57,7 +57,7 @@ First review
      - A port keeps accepting after the reset reaches the logic, losing a beat inside the reset.
      - medium
      - Three-stage synchronizers; port handshake flops reset from the second stage and released after the third.
-     - ``test=resets`` (minimum lengths, mid-traffic, access in the first cycle after each reset).
+     - ``test=reset`` (minimum lengths, mid-traffic, access in the first cycle after each reset).
    * - R9
      - A per-document end entry caps the output at 31.0 bytes per cycle.
      - medium
@@ -67,12 +67,12 @@ First review
      - A comma-rich string gives the wrong lane a token per byte and overflows a two-word write queue.
      - medium
      - A four-word write queue, and the budget counts both lanes at their densest.
-     - ``test=dense`` (comma-rich strings at one token per four bytes).
+     - ``test=edges`` (comma-rich strings at one token per four bytes).
    * - R11
      - After chunks with no entries, the merge could read a word still queued in the tile.
      - low
      - A tile reports a result only after its last word is written.
-     - ``test=strings`` and the assertion in ``jtok_tape_wrap`` that no word is read before it is written.
+     - ``test=edges`` and the assertion in ``jtok_tape_wrap`` that no word is read before it is written.
    * - R12
      - One source point per bump gives 2.7% drop, more than the 2.4% budget.
      - medium
@@ -100,12 +100,12 @@ Second review
      - With ``out_ready`` low, tiles finish chunks 8 to 15 while chunks 0 to 7 still wait; eight result registers cannot hold sixteen results.
      - high
      - The merge keeps sixteen result slots, two per tile, indexed by tape buffer (specification, Merge).
-     - ``test=random`` (long ``out_ready`` low phases) and the merge unit bench.
+     - ``test=random`` (output held for long phases) and the merge unit bench.
    * - S2
      - Toggle flops that reset to the other side's synchronized value circulate a stale edge and create commands under one-sided or joint reset.
      - high
      - Four-phase handshake: a ring reset returns the request to 0, which is never a command; during a core reset the edge detector follows the synchronized request, so a held request is dropped.
-     - ``test=resets`` (reset in each cycle of a ``BIST_CTRL`` transfer; ``BIST_STATUS`` shows no run started by a reset).
+     - ``test=crossing`` (resets across ``BIST_CTRL`` writes, no request repeated) and ``test=reset`` (no BIST run started by a reset).
    * - S3
      - A beat accepted in the cycle a BIST start finds the core idle is lost when the wrappers switch to BIST.
      - high
@@ -114,5 +114,5 @@ Second review
    * - S4
      - A chunk with five entries followed by a long string waits hundreds of cycles for a full word, breaking the eight-cycle latency bound.
      - medium
-     - The realigner sends a padded word once its oldest entry has waited two cycles.
+     - The realigner sends a padded word once its oldest entry has waited one cycle.
      - Latency assertion in ``jtok_merge`` and the merge unit bench (``FIGURE merge_latency_cycles``).

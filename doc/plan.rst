@@ -150,7 +150,7 @@ inputs come from registers in the top and all tile outputs but
      - Eight internal entries.
    * - ``tape_wr_ack``
      - in
-     - The word presented in this cycle is written at the coming edge (no read this cycle); the tile pops it.
+     - Write grant for this cycle (no read, no BIST). The word presented with ``tape_wr_valid`` is written at the coming edge and the tile pops it.
    * - ``res_valid``
      - out
      - Pulse: a chunk's result. Sent only after the chunk's last tape word has been acknowledged.

@@ -161,7 +161,7 @@ wrapper is ``u_ram``.
      - From the tile's write queue.
    * - ``tile_wr_ack``
      - out
-     - ``tile_wr_valid`` and no read in this cycle and not ``bist_active`` (combinational).
+     - Write grant: no read in this cycle and not ``bist_active`` (combinational). The presented word is written when ``tile_wr_valid`` and the grant are both high; the grant does not depend on ``tile_wr_valid``, so no path runs from the tile through the wrapper and back.
    * - ``tile_claim``, ``tile_claim_buf``
      - in
      - From the tile: clear that buffer's free flag.

@@ -449,6 +449,7 @@ module jtok (
     .clk          (clk),
     .rst          (core_rst),
     .rst_port     (core_rst_port),
+    .scan_en      (scan_en),
     .res_valid    (res_valid),
     .res_buf      (res_buf),
     .res_first    (res_first),

@@ -2,6 +2,7 @@ module jtok_merge (
   input  logic         clk,
   input  logic         rst,
   input  logic         rst_port,
+  input  logic         scan_en,
 
   input  logic [7:0]   res_valid,
   input  logic [7:0]   res_buf,
@@ -96,6 +97,7 @@ module jtok_merge (
   jtok_merge_resolve u_resolve (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (scan_en),
     .res_valid         (res_valid),
     .res_buf           (res_buf),
     .res_first         (res_first),
@@ -194,6 +196,7 @@ module jtok_merge (
   ) u_realign (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (scan_en),
     .meta_valid        (meta_valid),
     .meta_upper        (meta_upper),
     .meta_upper_offset (meta_upper_offset),
@@ -222,6 +225,7 @@ module jtok_merge (
     .clk          (clk),
     .rst          (rst),
     .rst_port     (rst_port),
+    .scan_en      (scan_en),
     .hold         (hold),
     .emit         (emit),
     .emit_word    (emit_word),

@@ -2,6 +2,7 @@ module jtok_merge_output (
   input  logic         clk,
   input  logic         rst,
   input  logic         rst_port,
+  input  logic         scan_en,
   input  logic         hold,
 
   input  logic         emit,
@@ -26,6 +27,10 @@ module jtok_merge_output (
   logic [3:0]   taken_errors;
   logic [3:0]   word_ends;
   logic [3:0]   word_errors;
+  logic         load;
+  logic         keep;
+  logic         out_clock;
+  logic         skid_clock;
 
   // out_ready reaches only the pin registers and the skid register
   assign can_emit = !skid_valid && !hold && !rst_port;
@@ -42,14 +47,25 @@ module jtok_merge_output (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (free) begin
-      if (skid_valid) begin
-        out_data <= skid_data;
-      end else if (emit) begin
-        out_data <= emit_word;
-      end
-    end
+  assign load = free && (skid_valid || emit);
+  assign keep = emit && out_valid && !out_ready;
+
+  jtok_clock_gate u_gate_out (
+    .clk     (clk),
+    .enable  (load || rst),
+    .scan_en (scan_en),
+    .gclk    (out_clock)
+  );
+
+  jtok_clock_gate u_gate_skid (
+    .clk     (clk),
+    .enable  (keep || rst),
+    .scan_en (scan_en),
+    .gclk    (skid_clock)
+  );
+
+  always_ff @(posedge out_clock) begin
+    out_data <= skid_valid ? skid_data : emit_word;
   end
 
   always_ff @(posedge clk) begin
@@ -62,10 +78,8 @@ module jtok_merge_output (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (emit && out_valid && !out_ready) begin
-      skid_data <= emit_word;
-    end
+  always_ff @(posedge skid_clock) begin
+    skid_data <= emit_word;
   end
 
   // end entries of the word at the pins

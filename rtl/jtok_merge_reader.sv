@@ -62,6 +62,8 @@ module jtok_merge_reader #(
   localparam int CREDIT_BITS = $clog2(CAPACITY + 1);
 
   logic [CREDIT_BITS-1:0] credit;
+  logic [3:0]             refund;
+  logic [3:0]             read_chunk_next;
 
   // current chunk
   logic        current_active;
@@ -90,8 +92,6 @@ module jtok_merge_reader #(
   logic [3:0]  start_chunk;
   logic [2:0]  start_tile;
   logic        start_record;
-  logic        start_bypass;
-  logic        start_ready;
   logic        start_lane;
   logic        start_empty;
   logic        start_first;
@@ -106,8 +106,10 @@ module jtok_merge_reader #(
   logic        start_upper;
   logic [15:0] start_base;
   logic [32:0] start_index;
+  logic        start_boundary;
   logic [15:0] previous_end;
-  logic [32:0] previous_index;
+  logic [12:0] previous_index;
+  logic [32:0] previous_index_next;
 
   logic        current_word_now;
   logic        current_final;
@@ -118,7 +120,6 @@ module jtok_merge_reader #(
   logic        current_go;
   logic        complete;
   logic        start;
-  logic [4:0]  start_need;
   logic [4:0]  consumed;
 
   // current chunk this cycle
@@ -135,11 +136,9 @@ module jtok_merge_reader #(
 
   // next chunk to start, from its record or straight from the resolution
   always_comb begin
-    start_chunk = read_chunk + {3'd0, current_active};
+    start_chunk = current_active ? read_chunk_next : read_chunk;
     start_tile = start_chunk[2:0];
     start_record = record_valid[start_tile];
-    start_bypass = !start_record && bypass_valid && (next_chunk == start_chunk);
-    start_ready = start_record || start_bypass;
     start_lane = start_record ? record_lane[start_tile] : bypass_lane;
     start_empty = start_record ? record_empty[start_tile] : bypass_empty;
     start_first = start_record ? record_first[start_tile] : bypass_first;
@@ -167,26 +166,44 @@ module jtok_merge_reader #(
     end
 
     previous_end = current_active ? current_end : run_base;
-    previous_index = current_active ? current_index : run_index;
+    previous_index = current_active ? current_index[12:0] : run_index[12:0];
+    previous_index_next = current_active ? current_index + 33'd1 : run_index + 33'd1;
     start_upper = !start_first && (current_active ? current_boundary : run_boundary);
     start_base = start_first ? 16'd0 : previous_end;
-    start_index = start_first ? 33'd0 : previous_index + 33'd1;
-    start_need = 5'd8 + {4'd0, start_upper} + (current_active ? current_need : 5'd0);
+    start_index = start_first ? 33'd0 : previous_index_next;
+    start_boundary = !start_first && (previous_index == 13'h1ffe);
+  end
+
+  // start readiness for both reader states, worked out side by side
+  logic       idle_ready;
+  logic       busy_ready;
+  logic       busy_first;
+  logic       idle_room;
+  logic       busy_room;
+  logic [5:0] busy_need;
+
+  always_comb begin
+    idle_ready = record_valid[read_chunk[2:0]] || (bypass_valid && (next_chunk == read_chunk));
+    busy_ready = record_valid[read_chunk_next[2:0]] || (bypass_valid && (next_chunk == read_chunk_next));
+    busy_first = record_valid[read_chunk_next[2:0]] ? record_first[read_chunk_next[2:0]] : bypass_first;
+    busy_need = 6'd9 + {1'b0, current_need};
+    idle_room = credit >= CREDIT_BITS'(9);
+    busy_room = {{(CREDIT_BITS-6){1'b0}}, busy_need} <= credit;
   end
 
   // A start follows a completion in the same cycle only inside a stream, and
   // an upper-offset entry only starts a cycle's entries, so that at most two
   // words and no more than 16 entries enter the realigner per cycle.
+  // The room test assumes an upper-offset entry for every start, which costs
+  // at most a cycle when exactly one credit is short and keeps the start's
+  // own flags out of the test.
   always_comb begin
-    start = 1'b0;
-    if (start_ready && ({{(CREDIT_BITS-5){1'b0}}, start_need} <= credit)) begin
-      if (!current_active) begin
-        start = 1'b1;
-      end else if (complete && !current_last && !(start_upper && current_word_now)) begin
-        start = 1'b1;
-      end
+    if (current_active) begin
+      start = busy_ready && busy_room && complete && !current_last && !(current_boundary && !busy_first && current_word_now);
+    end else begin
+      start = idle_ready && idle_room;
     end
-    consumed = (current_go ? current_need : 5'd0) + (start ? {4'd0, start_upper} + {1'b0, start_word_count} : 5'd0);
+    consumed = (current_go ? current_need : 5'd0) + (start ? {4'd0, start_upper} + 5'd8 : 5'd0);
   end
 
   assign take_valid = start;
@@ -201,11 +218,25 @@ module jtok_merge_reader #(
   assign waiting = !current_active;
 
   // credits for realigner entries
+  logic [CREDIT_BITS-1:0] credit_after_go;
+  logic [3:0]             start_refund;
+
+  assign credit_after_go = credit + CREDIT_BITS'(emit_count) + CREDIT_BITS'(refund) - (current_go ? CREDIT_BITS'(current_need) : '0);
+  assign start_refund = 4'd8 - start_word_count;
+
+  // A start is charged a full word and the unused part is refunded in the
+  // next cycle, which keeps the slot count multiplexer out of the credit path.
   always_ff @(posedge clk) begin
     if (rst) begin
       credit <= CREDIT_BITS'(CAPACITY);
+      refund <= 4'd0;
     end else begin
-      credit <= credit - CREDIT_BITS'(consumed) + CREDIT_BITS'(emit_count);
+      if (start) begin
+        credit <= start_upper ? credit_after_go - CREDIT_BITS'(9) : credit_after_go - CREDIT_BITS'(8);
+      end else begin
+        credit <= credit_after_go;
+      end
+      refund <= start ? start_refund : 4'd0;
     end
   end
 
@@ -213,10 +244,12 @@ module jtok_merge_reader #(
   always_ff @(posedge clk) begin
     if (rst) begin
       read_chunk <= 4'd0;
+      read_chunk_next <= 4'd1;
       current_active <= 1'b0;
     end else begin
       if (complete) begin
-        read_chunk <= read_chunk + 4'd1;
+        read_chunk <= read_chunk_next;
+        read_chunk_next <= read_chunk_next + 4'd1;
       end
       if (start) begin
         current_active <= 1'b1;
@@ -233,7 +266,7 @@ module jtok_merge_reader #(
       current_last_count <= start_last_count;
       current_lane <= start_lane;
       current_full <= !start_empty;
-      current_emitted <= start_upper || (start_words != 5'd0);
+      current_emitted <= start_upper || !start_empty;
       current_first <= start_first;
       current_last <= start_last;
       current_string <= start_string;
@@ -241,7 +274,7 @@ module jtok_merge_reader #(
       current_delta <= start_delta;
       current_min <= start_min;
       current_index <= start_index;
-      current_boundary <= (start_index[12:0] == 13'h1fff);
+      current_boundary <= start_boundary;
     end else if (current_go) begin
       current_left <= current_left - {4'd0, current_word_now};
       current_word <= current_word + 4'd1;
@@ -271,7 +304,7 @@ module jtok_merge_reader #(
     end else begin
       for (int t = 0; t < 8; t++) begin
         rd_en[t] <= (current_go && current_word_now && (read_chunk[2:0] == t[2:0]))
-                 || (start && (start_words != 5'd0) && (start_tile == t[2:0]));
+                 || (start && !start_empty && (start_tile == t[2:0]));
       end
     end
   end
@@ -284,7 +317,7 @@ module jtok_merge_reader #(
         rd_addr_w <= {read_chunk[3], current_lane, current_word};
       end
     end
-    if (start && (start_words != 5'd0)) begin
+    if (start && !start_empty) begin
       if (start_tile[0]) begin
         rd_addr_e <= {start_chunk[3], start_lane, 4'd0};
       end else begin
@@ -295,46 +328,57 @@ module jtok_merge_reader #(
 
   // entry description for the realigner, in tape order: upper-offset entry,
   // first word, end entry, second word
+  logic meta_load;
+  logic meta_open;
+
+  assign meta_load = (current_go && current_word_now) || (complete && current_last) || (start && (start_upper || !start_empty));
+
+  // the fields are read only behind meta_valid, so they load on a wider,
+  // earlier condition than meta_load
+  assign meta_open = current_active || idle_ready;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       meta_valid <= 1'b0;
     end else begin
-      meta_valid <= (current_go && current_word_now) || (complete && current_last) || (start && (start_upper || (start_words != 5'd0)));
+      meta_valid <= meta_load;
     end
   end
 
   always_ff @(posedge clk) begin
-    meta_upper <= start && start_upper;
-    meta_upper_offset <= start_index[32:13];
-    meta_end <= complete && current_last;
-    meta_end_depth <= current_end[7:0];
-    meta_end_flags <= {current_string, current_end != 16'd0, current_below};
-    if (current_go && current_word_now) begin
-      meta_first_valid <= 1'b1;
-      meta_first_bus <= read_chunk[0];
-      meta_first_count <= current_count;
-      meta_first_base <= current_base;
-      meta_first_index <= current_index[12:0];
-      meta_second_valid <= start && (start_words != 5'd0);
-    end else begin
-      meta_first_valid <= start && (start_words != 5'd0);
-      meta_first_bus <= start_tile[0];
-      meta_first_count <= start_word_count;
-      meta_first_base <= start_base;
-      meta_first_index <= start_index[12:0];
-      meta_second_valid <= 1'b0;
+    if (meta_open) begin
+      meta_upper <= start && start_upper;
+      meta_upper_offset <= start_index[32:13];
+      meta_end <= complete && current_last;
+      meta_end_depth <= current_end[7:0];
+      meta_end_flags <= {current_string, current_end != 16'd0, current_below};
+      if (current_go && current_word_now) begin
+        meta_first_valid <= 1'b1;
+        meta_first_bus <= read_chunk[0];
+        meta_first_count <= current_count;
+        meta_first_base <= current_base;
+        meta_first_index <= current_index[12:0];
+        meta_second_valid <= start && !start_empty;
+      end else begin
+        meta_first_valid <= start && !start_empty;
+        meta_first_bus <= start_tile[0];
+        meta_first_count <= start_word_count;
+        meta_first_base <= start_base;
+        meta_first_index <= start_index[12:0];
+        meta_second_valid <= 1'b0;
+      end
+      meta_second_count <= start_word_count;
+      meta_second_base <= start_base;
+      meta_second_index <= start_index[12:0];
     end
-    meta_second_count <= start_word_count;
-    meta_second_base <= start_base;
-    meta_second_index <= start_index[12:0];
   end
 
   // never both buses from one tile parity
   one_bus_per_chunk: assert property (@(posedge clk) disable iff (rst)
-    !(current_go && current_word_now && start && (start_words != 5'd0) && (start_tile[0] == read_chunk[0])));
+    !(current_go && current_word_now && start && !start_empty && (start_tile[0] == read_chunk[0])));
 
   // credits never go below zero
   credit_floor: assert property (@(posedge clk) disable iff (rst)
-    {{(CREDIT_BITS-5){1'b0}}, consumed} <= credit + CREDIT_BITS'(emit_count));
+    {{(CREDIT_BITS-5){1'b0}}, consumed} <= credit + CREDIT_BITS'(emit_count) + CREDIT_BITS'(refund));
 
 endmodule

@@ -3,6 +3,7 @@ module jtok_merge_realign #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic         meta_valid,
   input  logic         meta_upper,
@@ -30,10 +31,8 @@ module jtok_merge_realign #(
   output logic         empty
 );
 
-  localparam int ROW_BITS = $clog2(ROWS);
   localparam int COUNT_BITS = $clog2(8 * ROWS + 1);
 
-  // description pipeline, aligned with the tape read
   typedef struct packed {
     logic        upper;
     logic [19:0] upper_offset;
@@ -51,22 +50,31 @@ module jtok_merge_realign #(
     logic [12:0] second_index;
   } description_t;
 
+  // where one queue write takes its entry from
+  typedef struct packed {
+    logic       upper;
+    logic       end_entry;
+    logic       bus;
+    logic [2:0] index;
+  } source_t;
+
+  function automatic logic [ROWS-1:0] row_step(input logic [ROWS-1:0] row);
+    return {row[ROWS-2:0], row[ROWS-1]};
+  endfunction
+
+  function automatic logic high_byte_over(input logic [7:0] value);
+    return !value[7] && (value[6:0] != 7'd0);
+  endfunction
+
+  // description at the tape read
   description_t sample_description;
-  description_t word_description;
   logic         sample_valid;
-  logic         word_valid;
-  logic [255:0] word_w;
-  logic [255:0] word_e;
-  logic         read_w;
-  logic         read_e;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       sample_valid <= 1'b0;
-      word_valid <= 1'b0;
     end else begin
       sample_valid <= meta_valid;
-      word_valid <= sample_valid;
     end
   end
 
@@ -89,81 +97,223 @@ module jtok_merge_realign #(
         second_index: meta_second_index
       };
     end
-    if (sample_valid) begin
-      word_description <= sample_description;
+  end
+
+  // queue placement
+  // Placement is worked out while the word is still in the SRAM, so the
+  // write pointer runs one cycle ahead of the entries it places.
+  logic [2:0]               write_bank;
+  logic [ROWS-1:0]          write_row;
+  logic [4:0]               place_first;
+  logic [4:0]               place_second;
+  logic [4:0]               place_upper;
+  logic [4:0]               place_end;
+  logic [4:0]               place_incoming;
+  logic [7:0][1:0]          place_write;
+  source_t [7:0][1:0]       place_source;
+  logic [7:0][ROWS-1:0]     place_row_low;
+  logic [7:0][ROWS-1:0]     place_row_high;
+  logic [ROWS-1:0][7:0]     place_enable;
+  logic [ROWS-1:0][7:0]     place_high;
+
+  always_comb begin
+    place_first = sample_description.first_valid ? {1'b0, sample_description.first_count} : 5'd0;
+    place_second = sample_description.second_valid ? {1'b0, sample_description.second_count} : 5'd0;
+    place_upper = {4'd0, sample_description.upper};
+    place_end = {4'd0, sample_description.end_entry};
+    place_incoming = sample_valid ? place_upper + place_first + place_end + place_second : 5'd0;
+    for (int b = 0; b < 8; b++) begin
+      place_row_low[b] = (b[2:0] < write_bank) ? row_step(write_row) : write_row;
+      place_row_high[b] = row_step(place_row_low[b]);
+      for (int half = 0; half < 2; half++) begin
+        logic [4:0] position;
+        logic [4:0] offset;
+        logic [2:0] second_offset;
+        position = {1'b0, half[0], b[2:0] - write_bank};
+        offset = position - place_upper;
+        second_offset = 3'(offset - place_first - place_end);
+        place_write[b][half] = position < place_incoming;
+        place_source[b][half] = '0;
+        if (sample_description.upper && (position == 5'd0)) begin
+          place_source[b][half].upper = 1'b1;
+        end else if (offset < place_first) begin
+          place_source[b][half].bus = sample_description.first_bus;
+          place_source[b][half].index = offset[2:0];
+        end else if (sample_description.end_entry && (offset == place_first)) begin
+          place_source[b][half].end_entry = 1'b1;
+        end else begin
+          place_source[b][half].bus = !sample_description.first_bus;
+          place_source[b][half].index = second_offset;
+        end
+      end
+    end
+    for (int r = 0; r < ROWS; r++) begin
+      for (int b = 0; b < 8; b++) begin
+        place_enable[r][b] = (place_write[b][0] && place_row_low[b][r]) || (place_write[b][1] && place_row_high[b][r]);
+        place_high[r][b] = !(place_write[b][0] && place_row_low[b][r]);
+      end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_bank <= 3'd0;
+      write_row <= ROWS'(1);
+    end else begin
+      logic [4:0] write_sum;
+      write_sum = {2'd0, write_bank} + place_incoming;
+      write_bank <= write_sum[2:0];
+      if (write_sum[4]) begin
+        write_row <= row_step(row_step(write_row));
+      end else if (write_sum[3]) begin
+        write_row <= row_step(write_row);
+      end
+    end
+  end
+
+  // per-bus values for the entry transform
+  // The depth's high byte can only be the base's high byte minus one, plus
+  // zero or plus one, so the three overflow answers are decided here and the
+  // carry out of the low byte picks one of them.
+  logic [1:0][15:0] sample_base;
+  logic [1:0][12:0] sample_index;
+  logic [1:0][7:0]  sample_first_mask;
+  logic [1:0][7:0]  sample_second_mask;
+
+  always_comb begin
+    for (int x = 0; x < 2; x++) begin
+      logic first_here;
+      logic second_here;
+      first_here = sample_description.first_valid && (sample_description.first_bus == x[0]);
+      second_here = sample_description.second_valid && (sample_description.first_bus != x[0]);
+      sample_base[x] = (sample_description.first_bus == x[0]) ? sample_description.first_base : sample_description.second_base;
+      sample_index[x] = (sample_description.first_bus == x[0]) ? sample_description.first_index : sample_description.second_index;
+      for (int k = 0; k < 8; k++) begin
+        sample_first_mask[x][k] = first_here && (k < 32'(sample_description.first_count));
+        sample_second_mask[x][k] = second_here && (k < 32'(sample_description.second_count));
+      end
+    end
+  end
+
+  logic                 word_valid;
+  logic [19:0]          word_upper_offset;
+  logic                 word_end;
+  logic [7:0]           word_end_depth;
+  logic [2:0]           word_end_flags;
+  logic [1:0][7:0]      word_base;
+  logic [1:0][2:0]      word_base_over;
+  logic [1:0][12:0]     word_index;
+  logic [1:0][7:0]      word_first_mask;
+  logic [1:0][7:0]      word_second_mask;
+  source_t [7:0][1:0]   word_source;
+  logic [ROWS-1:0][7:0] word_enable;
+  logic [ROWS-1:0][7:0] word_high;
+  logic [4:0]           word_incoming;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      word_valid <= 1'b0;
+    end else begin
+      word_valid <= sample_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      word_enable <= '0;
+      word_incoming <= 5'd0;
+    end else if (sample_valid || word_valid) begin
+      word_enable <= place_enable;
+      word_incoming <= place_incoming;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sample_valid) begin
+      word_upper_offset <= sample_description.upper_offset;
+      word_end <= sample_description.end_entry;
+      word_end_depth <= sample_description.end_depth;
+      word_end_flags <= sample_description.end_flags;
+      word_source <= place_source;
+      word_high <= place_high;
+      for (int x = 0; x < 2; x++) begin
+        word_base[x] <= sample_base[x][7:0];
+        word_base_over[x][0] <= high_byte_over(sample_base[x][15:8] - 8'd1);
+        word_base_over[x][1] <= high_byte_over(sample_base[x][15:8]);
+        word_base_over[x][2] <= high_byte_over(sample_base[x][15:8] + 8'd1);
+        word_index[x] <= sample_index[x];
+        word_first_mask[x] <= sample_first_mask[x];
+        word_second_mask[x] <= sample_second_mask[x];
+      end
+    end
+  end
+
+  // read words, without the zero bits 18:7 of each entry
+  logic [1:0][7:0][19:0] word_raw;
+  logic                  read_w;
+  logic                  read_e;
+  logic                  word_clock_w;
+  logic                  word_clock_e;
 
   assign read_w = sample_valid && ((sample_description.first_valid && !sample_description.first_bus) || sample_description.second_valid);
   assign read_e = sample_valid && ((sample_description.first_valid && sample_description.first_bus) || sample_description.second_valid);
 
-  always_ff @(posedge clk) begin
-    if (read_w) begin
-      word_w <= bus_w;
+  jtok_clock_gate u_gate_word_w (
+    .clk     (clk),
+    .enable  (read_w || rst),
+    .scan_en (scan_en),
+    .gclk    (word_clock_w)
+  );
+
+  jtok_clock_gate u_gate_word_e (
+    .clk     (clk),
+    .enable  (read_e || rst),
+    .scan_en (scan_en),
+    .gclk    (word_clock_e)
+  );
+
+  always_ff @(posedge word_clock_w) begin
+    for (int k = 0; k < 8; k++) begin
+      word_raw[0][k] <= {bus_w[32 * k + 19 +: 13], bus_w[32 * k +: 7]};
     end
-    if (read_e) begin
-      word_e <= bus_e;
+  end
+
+  always_ff @(posedge word_clock_e) begin
+    for (int k = 0; k < 8; k++) begin
+      word_raw[1][k] <= {bus_e[32 * k + 19 +: 13], bus_e[32 * k +: 7]};
     end
   end
 
   // entry transform
-  logic [15:0]      base_w;
-  logic [15:0]      base_e;
-  logic [12:0]      index_w;
-  logic [12:0]      index_e;
-  logic [7:0][31:0] entry_w;
-  logic [7:0][31:0] entry_e;
-  logic [7:0]       high_w;
-  logic [7:0]       high_e;
-  logic [7:0][31:0] entry_first;
-  logic [7:0][31:0] entry_second;
-  logic [7:0]       high_first;
-  logic [7:0]       high_second;
-  logic [3:0]       count_first;
-  logic [3:0]       count_second;
-  logic             overflow_first;
-  logic             overflow_second;
-  logic             overflow;
-  logic [31:0]      upper_entry;
-  logic [31:0]      end_entry;
+  logic [1:0][7:0][31:0] entry;
+  logic [1:0][7:0]       high;
+  logic                  overflow_first;
+  logic                  overflow_second;
+  logic                  overflow;
+  logic [31:0]           upper_entry;
+  logic [31:0]           end_entry;
 
   always_comb begin
-    base_w = word_description.first_bus ? word_description.second_base : word_description.first_base;
-    base_e = word_description.first_bus ? word_description.first_base : word_description.second_base;
-    index_w = word_description.first_bus ? word_description.second_index : word_description.first_index;
-    index_e = word_description.first_bus ? word_description.first_index : word_description.second_index;
-    for (int k = 0; k < 8; k++) begin
-      logic [8:0]  relative_w;
-      logic [8:0]  relative_e;
-      logic [15:0] depth_w;
-      logic [15:0] depth_e;
-      relative_w = word_w[32 * k + 19 +: 9];
-      relative_e = word_e[32 * k + 19 +: 9];
-      depth_w = base_w + {{7{relative_w[8]}}, relative_w};
-      depth_e = base_e + {{7{relative_e[8]}}, relative_e};
-      entry_w[k] = {word_w[32 * k + 28 +: 4], depth_w[7:0], index_w, word_w[32 * k +: 7]};
-      entry_e[k] = {word_e[32 * k + 28 +: 4], depth_e[7:0], index_e, word_e[32 * k +: 7]};
-      high_w[k] = !depth_w[15] && (depth_w[14:8] != 7'd0);
-      high_e[k] = !depth_e[15] && (depth_e[14:8] != 7'd0);
+    for (int x = 0; x < 2; x++) begin
+      for (int k = 0; k < 8; k++) begin
+        logic [8:0] relative;
+        logic [8:0] sum;
+        relative = word_raw[x][k][15:7];
+        sum = {1'b0, word_base[x]} + {1'b0, relative[7:0]};
+        entry[x][k] = {word_raw[x][k][19:16], sum[7:0], word_index[x], word_raw[x][k][6:0]};
+        if (relative[8] && !sum[8]) begin
+          high[x][k] = word_base_over[x][0];
+        end else if (relative[8] == sum[8]) begin
+          high[x][k] = word_base_over[x][1];
+        end else begin
+          high[x][k] = word_base_over[x][2];
+        end
+      end
     end
-  end
-
-  always_comb begin
-    entry_first = word_description.first_bus ? entry_e : entry_w;
-    entry_second = word_description.first_bus ? entry_w : entry_e;
-    high_first = word_description.first_bus ? high_e : high_w;
-    high_second = word_description.first_bus ? high_w : high_e;
-    count_first = word_description.first_valid ? word_description.first_count : 4'd0;
-    count_second = word_description.second_valid ? word_description.second_count : 4'd0;
-    overflow_first = 1'b0;
-    overflow_second = 1'b0;
-    for (int k = 0; k < 8; k++) begin
-      overflow_first = overflow_first || (high_first[k] && (k < 32'(count_first)));
-      overflow_second = overflow_second || (high_second[k] && (k < 32'(count_second)));
-    end
-    upper_entry = {4'hE, 8'd0, word_description.upper_offset};
-    end_entry = {4'hF, word_description.end_depth, 16'd0,
-                 word_description.end_flags[2:1], overflow || overflow_first, word_description.end_flags[0]};
+    overflow_first = ((high[0] & word_first_mask[0]) != 8'd0) || ((high[1] & word_first_mask[1]) != 8'd0);
+    overflow_second = ((high[0] & word_second_mask[0]) != 8'd0) || ((high[1] & word_second_mask[1]) != 8'd0);
+    upper_entry = {4'hE, 8'd0, word_upper_offset};
+    end_entry = {4'hF, word_end_depth, 16'd0, word_end_flags[2:1], overflow || overflow_first, word_end_flags[0]};
   end
 
   // stream overflow flag, cleared by the end entry
@@ -171,7 +321,7 @@ module jtok_merge_realign #(
     if (rst) begin
       overflow <= 1'b0;
     end else if (word_valid) begin
-      if (word_description.end_entry) begin
+      if (word_end) begin
         overflow <= 1'b0;
       end else begin
         overflow <= overflow || overflow_first || overflow_second;
@@ -180,66 +330,37 @@ module jtok_merge_realign #(
   end
 
   // entry queue: eight banks of ROWS entries, entry n in bank n mod 8
-  logic [ROWS-1:0][7:0][31:0] queue;
-  logic [ROW_BITS-1:0]        write_row;
-  logic [2:0]                 write_bank;
-  logic [ROW_BITS-1:0]        read_row;
-  logic [2:0]                 read_bank;
-  logic [COUNT_BITS-1:0]      count;
-  logic                       aged;
-  logic [4:0]                 upper_count;
-  logic [4:0]                 end_count;
-  logic [4:0]                 incoming;
-  logic [7:0][1:0][31:0]      bank_entry;
-  logic [7:0][1:0]            bank_write;
-  logic [7:0][ROW_BITS-1:0]   bank_row;
+  logic [7:0][1:0][31:0]       bank_entry;
+  logic [ROWS-1:0][7:0][31:0]  queue;
+  logic [ROWS-1:0][7:0]        queue_clock;
 
-  function automatic logic [ROW_BITS-1:0] row_add(input logic [ROW_BITS-1:0] row, input logic [1:0] step);
-    logic [ROW_BITS:0] sum;
-    sum = {1'b0, row} + {{(ROW_BITS-1){1'b0}}, step};
-    if (sum >= (ROW_BITS+1)'(ROWS)) begin
-      sum = sum - (ROW_BITS+1)'(ROWS);
-    end
-    return sum[ROW_BITS-1:0];
-  endfunction
-
-  always_comb begin
-    upper_count = {4'd0, word_valid && word_description.upper};
-    end_count = {4'd0, word_valid && word_description.end_entry};
-    incoming = word_valid ? upper_count + {1'b0, count_first} + end_count + {1'b0, count_second} : 5'd0;
-  end
-
-  // each bank takes at most two of the 16 incoming entries, in consecutive rows
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      bank_row[b] = row_add(write_row, {1'b0, b[2:0] < write_bank});
       for (int half = 0; half < 2; half++) begin
-        logic [4:0] position;
-        logic [4:0] offset;
-        position = {1'b0, half[0], b[2:0] - write_bank};
-        offset = position - upper_count;
-        bank_write[b][half] = position < incoming;
-        if ((upper_count != 5'd0) && (position == 5'd0)) begin
+        source_t source;
+        source = word_source[b][half];
+        if (source.upper) begin
           bank_entry[b][half] = upper_entry;
-        end else if (offset < {1'b0, count_first}) begin
-          bank_entry[b][half] = entry_first[offset[2:0]];
-        end else if ((end_count != 5'd0) && (offset == {1'b0, count_first})) begin
+        end else if (source.end_entry) begin
           bank_entry[b][half] = end_entry;
         end else begin
-          bank_entry[b][half] = entry_second[3'(offset - {1'b0, count_first} - end_count)];
+          bank_entry[b][half] = entry[source.bus][source.index];
         end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 8; b++) begin
-      for (int r = 0; r < ROWS; r++) begin
-        if (bank_write[b][0] && (bank_row[b] == ROW_BITS'(r))) begin
-          queue[r][b] <= bank_entry[b][0];
-        end else if (bank_write[b][1] && (row_add(bank_row[b], 2'd1) == ROW_BITS'(r))) begin
-          queue[r][b] <= bank_entry[b][1];
-        end
+  for (genvar r = 0; r < ROWS; r++) begin : g_row
+    for (genvar b = 0; b < 8; b++) begin : g_bank
+      jtok_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (word_enable[r][b] || rst),
+        .scan_en (scan_en),
+        .gclk    (queue_clock[r][b])
+      );
+
+      always_ff @(posedge queue_clock[r][b]) begin
+        queue[r][b] <= word_high[r][b] ? bank_entry[b][1] : bank_entry[b][0];
       end
     end
   end
@@ -247,7 +368,12 @@ module jtok_merge_realign #(
   // output word
   // A padded word goes out once the oldest entry has waited a cycle in the
   // queue, so that the next chunk's first word can still join it.
-  logic [7:0][31:0] bank_head;
+  logic [2:0]            read_bank;
+  logic [ROWS-1:0]       read_row;
+  logic [7:0][ROWS-1:0]  head_row;
+  logic [COUNT_BITS-1:0] count;
+  logic                  aged;
+  logic [7:0][31:0]      bank_head;
 
   always_comb begin
     emit = can_emit && ((count >= COUNT_BITS'(8)) || ((count != '0) && aged));
@@ -256,7 +382,10 @@ module jtok_merge_realign #(
       emit_count = (count >= COUNT_BITS'(8)) ? 5'd8 : 5'(count);
     end
     for (int b = 0; b < 8; b++) begin
-      bank_head[b] = queue[row_add(read_row, {1'b0, b[2:0] < read_bank})][b];
+      bank_head[b] = '0;
+      for (int r = 0; r < ROWS; r++) begin
+        bank_head[b] = bank_head[b] | (queue[r][b] & {32{head_row[b][r]}});
+      end
     end
     for (int i = 0; i < 8; i++) begin
       emit_word[32 * i +: 32] = (COUNT_BITS'(i) < count) ? bank_head[read_bank + i[2:0]] : 32'd0;
@@ -265,22 +394,22 @@ module jtok_merge_realign #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_row <= '0;
-      write_bank <= 3'd0;
-      read_row <= '0;
+      read_row <= ROWS'(1);
       read_bank <= 3'd0;
+      head_row <= {8{ROWS'(1)}};
       count <= '0;
       aged <= 1'b0;
     end else begin
-      logic [4:0] write_sum;
-      logic [3:0] read_sum;
-      write_sum = {2'd0, write_bank} + incoming;
+      logic [3:0]      read_sum;
+      logic [ROWS-1:0] row;
       read_sum = {1'b0, read_bank} + emit_count[3:0];
-      write_bank <= write_sum[2:0];
-      write_row <= row_add(write_row, write_sum[4:3]);
+      row = read_sum[3] ? row_step(read_row) : read_row;
       read_bank <= read_sum[2:0];
-      read_row <= row_add(read_row, {1'b0, read_sum[3]});
-      count <= count - COUNT_BITS'(emit_count) + COUNT_BITS'(incoming);
+      read_row <= row;
+      for (int b = 0; b < 8; b++) begin
+        head_row[b] <= (b[2:0] < read_sum[2:0]) ? row_step(row) : row;
+      end
+      count <= count - COUNT_BITS'(emit_count) + COUNT_BITS'(word_incoming);
       aged <= (count != COUNT_BITS'(emit_count));
     end
   end
@@ -288,6 +417,6 @@ module jtok_merge_realign #(
   assign empty = !sample_valid && !word_valid && (count == '0) && !meta_valid;
 
   queue_bound: assert property (@(posedge clk) disable iff (rst)
-    (count + COUNT_BITS'(incoming)) <= COUNT_BITS'(8 * ROWS));
+    (count + COUNT_BITS'(word_incoming)) <= COUNT_BITS'(8 * ROWS));
 
 endmodule

@@ -1,6 +1,7 @@
 module jtok_merge_resolve (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_en,
 
   input  logic [7:0]        res_valid,
   input  logic [7:0]        res_buf,
@@ -83,23 +84,29 @@ module jtok_merge_resolve (
   assign head = next_chunk[2:0];
 
   // result capture
-  always_ff @(posedge clk) begin
-    for (int t = 0; t < 8; t++) begin
-      for (int b = 0; b < 2; b++) begin
-        if (res_valid[t] && (res_buf[t] == b[0])) begin
-          slot_first[b * 8 + t] <= res_first[t];
-          slot_last[b * 8 + t] <= res_last[t];
-          slot_string[b * 8 + t] <= res_string[2 * t +: 2];
-          slot_count0[b * 8 + t] <= res_count0[8 * t +: 8];
-          slot_count1[b * 8 + t] <= res_count1[8 * t +: 8];
-          slot_zero0[b * 8 + t] <= (res_count0[8 * t +: 8] == 8'd0);
-          slot_zero1[b * 8 + t] <= (res_count1[8 * t +: 8] == 8'd0);
-          slot_delta0[b * 8 + t] <= res_delta0[9 * t +: 9];
-          slot_delta1[b * 8 + t] <= res_delta1[9 * t +: 9];
-          slot_min0[b * 8 + t] <= res_min0[9 * t +: 9];
-          slot_min1[b * 8 + t] <= res_min1[9 * t +: 9];
-        end
-      end
+  for (genvar s = 0; s < 16; s++) begin : g_slot
+    localparam int T = s % 8;
+    logic slot_clock;
+
+    jtok_clock_gate u_gate (
+      .clk     (clk),
+      .enable  ((res_valid[T] && (res_buf[T] == s[3])) || rst),
+      .scan_en (scan_en),
+      .gclk    (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      slot_first[s] <= res_first[T];
+      slot_last[s] <= res_last[T];
+      slot_string[s] <= res_string[2 * T +: 2];
+      slot_count0[s] <= res_count0[8 * T +: 8];
+      slot_count1[s] <= res_count1[8 * T +: 8];
+      slot_zero0[s] <= (res_count0[8 * T +: 8] == 8'd0);
+      slot_zero1[s] <= (res_count1[8 * T +: 8] == 8'd0);
+      slot_delta0[s] <= res_delta0[9 * T +: 9];
+      slot_delta1[s] <= res_delta1[9 * T +: 9];
+      slot_min0[s] <= res_min0[9 * T +: 9];
+      slot_min1[s] <= res_min1[9 * T +: 9];
     end
   end
 

@@ -37,7 +37,9 @@ module jtok_tape_wrap (
   logic [63:0]  written;
 
   // read-first arbiter
-  assign tile_wr_ack = tile_wr_valid && !rd_en && !bist_active;
+  // The grant leaves out tile_wr_valid, which the tile applies itself, so no
+  // path runs from the tile through this wrapper and back into the tile.
+  assign tile_wr_ack = !rd_en && !bist_active;
 
   // access select
   assign access = bist_active ? bist_ce : (rd_en || tile_wr_valid);
@@ -110,7 +112,7 @@ module jtok_tape_wrap (
           written[{tile_claim_buf, 5'(i)}] <= 1'b0;
         end
       end
-      if (tile_wr_ack) begin
+      if (tile_wr_valid && tile_wr_ack) begin
         written[tile_wr_addr] <= 1'b1;
       end
     end

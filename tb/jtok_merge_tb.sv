@@ -7,6 +7,7 @@ module jtok_merge_tb;
   logic         clk = 1'b0;
   logic         rst = 1'b1;
   logic         rst_port = 1'b1;
+  logic         scan_en = 1'b0;
   logic [7:0]   res_valid = '0;
   logic [7:0]   res_buf = '0;
   logic [7:0]   res_first = '0;
