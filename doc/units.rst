@@ -264,9 +264,9 @@ Splitter, dealer and merge
    * - Port
      - Dir
      - Function
-   * - ``clk``, ``rst``, ``rst_port``
+   * - ``clk``, ``rst``, ``rst_port``, ``scan_en``
      - in
-     - Clock, logic reset, port reset.
+     - Clock, logic reset, port reset, scan enable for the unit's clock gates.
    * - ``res_valid[7:0]``, ``res_buf[7:0]``, ``res_first[7:0]``, ``res_last[7:0]``, ``res_string[15:0]``, ``res_delta0[71:0]``, ``res_delta1[71:0]``, ``res_min0[71:0]``, ``res_min1[71:0]``, ``res_count0[63:0]``, ``res_count1[63:0]``
      - in
      - Tile results, tile ``t`` in slice ``t`` of each vector.

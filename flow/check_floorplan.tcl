@@ -88,4 +88,23 @@ foreach supply {VDD VSS} {
   verdict [expr {$layers eq "M6"}] "$supply pins on [expr {[llength $layers] ? $layers : {no layer}}], M6 wanted"
 }
 
-exit $failed
+# supply connectivity
+# Standard cells other than tap cells are dropped from this session's copy
+# first. After global placement they are off their rows, so they would fail
+# the check whatever the grid. The database on disk is not written.
+foreach inst [$block getInsts] {
+  if {![string match *TAPCELL* [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
+foreach supply {VDD VSS} {
+  set ok [expr {![catch {check_power_grid -net $supply}]}]
+  verdict $ok "$supply grid reaches every tap cell from the M6 pins"
+}
+
+if {$failed} {
+  puts "check_floorplan: FAIL"
+  exit 1
+}
+puts "check_floorplan: PASS"
+exit 0

@@ -1,17 +1,42 @@
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_LEVELS := jtok_tile
+FLOW_LEVELS := jtok_tile jtok
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on make's command
 # line. DFFHQx4 has no scan twin and must stay out of the netlist.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# $(1) level, $(2) flow variant (base unless given)
+flow_variant = $(if $(2),$(2),base)
 flow_make = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(CURDIR)/build/flow/$(1) \
+  FLOW_VARIANT=$(call flow_variant,$(1),$(2)) \
   NUM_CORES=8 \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-flow_results = build/flow/$(1)/results/asap7/$(1)/base
+flow_results = build/flow/$(1)/results/asap7/$(1)/$(call flow_variant,$(1),$(2))
+flow_clean = rm -rf $(foreach kind,results logs reports objects,build/flow/$(1)/$(kind)/asap7/$(1)/$(2))
+
+# tile views
+# The top reads the tile through a LEF and two Liberty views, each written in
+# a session of its own with one corner loaded. Views of a tile that is only
+# placed have ideal clocks.
+tile_views = build/flow/jtok_tile/views/$(call flow_variant,jtok_tile,$(1))
+tile_view_files = $(addprefix $(call tile_views,$(1))/,jtok_tile.lef jtok_tile_slow.lib jtok_tile_fast.lib)
+
+# $(1) variant, $(2) source database
+define tile_views_write
+	mkdir -p $(call tile_views,$(1))
+	$(call flow_make,jtok_tile,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=views_slow \
+	  CORNERS=slow VIEW_SOURCE=$(CURDIR)/$(2) VIEW_SDC=$(CURDIR)/constraints/jtok_tile_func.sdc \
+	  VIEW_DIR=$(CURDIR)/$(call tile_views,$(1))
+	$(call flow_make,jtok_tile,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=views_fast \
+	  CORNERS=fast VIEW_SOURCE=$(CURDIR)/$(2) VIEW_SDC=$(CURDIR)/constraints/jtok_tile_func.sdc \
+	  VIEW_DIR=$(CURDIR)/$(call tile_views,$(1))
+	test -s $(call tile_views,$(1))/jtok_tile.lef
+	test -s $(call tile_views,$(1))/jtok_tile_slow.lib
+	test -s $(call tile_views,$(1))/jtok_tile_fast.lib
+endef
 
 # stages from each one to the end
 flow_from.synth := synth floorplan place cts route finish
@@ -25,12 +50,19 @@ flow_from.finish := finish
 # flow-LEVEL-redo-STAGE first drops STAGE and every stage after it.
 define flow_stage
 .PHONY: flow-$(1)-$(2) flow-$(1)-redo-$(2)
-flow-$(1)-$(2):
+flow-$(1)-$(2): $(flow_needs.$(1))
 	$$(call flow_make,$(1)) $(2)
-flow-$(1)-redo-$(2):
+flow-$(1)-redo-$(2): $(flow_needs.$(1))
 	$$(call flow_make,$(1)) $$(addprefix clean_,$$(flow_from.$(2)))
 	$$(call flow_make,$(1)) $(2)
 endef
+
+# the top starts from the tile's views
+flow_needs.jtok := flow-jtok_tile-views
+
+# Each level's check reads the placed database in a session of its own.
+flow_check.jtok_tile := flow/check_floorplan.tcl
+flow_check.jtok := flow/check_floorplan_top.tcl
 
 define flow_level
 $(foreach stage,synth floorplan place cts route finish,$(eval $(call flow_stage,$(1),$(stage))))
@@ -38,7 +70,43 @@ $(foreach stage,synth floorplan place cts route finish,$(eval $(call flow_stage,
 .PHONY: flow-$(1)-check
 flow-$(1)-check: flow-$(1)-place
 	PLACED_ODB=$(call flow_results,$(1))/3_place.odb \
-	  openroad -no_init -no_splash -exit -threads 8 flow/check_floorplan.tcl
+	  openroad -no_init -no_splash -exit -threads 8 $(flow_check.$(1))
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
+
+# Views follow the placed tile. The tile's own make decides whether the tile
+# is out of date, and only then are the views written again, so that the top
+# is not synthesized again for nothing.
+.PHONY: flow-jtok_tile-views
+flow-jtok_tile-views: flow-jtok_tile-place
+	$(MAKE) --no-print-directory $(call tile_view_files)
+
+$(call tile_view_files) &: $(call flow_results,jtok_tile)/3_place.odb constraints/jtok_tile_func.sdc flow/common/abstract.tcl
+	$(call tile_views_write,,$(call flow_results,jtok_tile)/3_place.odb)
+
+# CI
+# Both targets start from a clean variant of their own, so that they need
+# nothing from earlier runs. The tile runs through global placement, which is
+# where its floorplan and grid are checked. The top's synthesis reads the
+# tile only as a black box, so views of that database serve it.
+TILE_PLACED_ODB := $(call flow_results,jtok_tile,ci)/3_3_place_gp.odb
+TOP_SYNTH_V := $(call flow_results,jtok,ci)/1_2_yosys.v
+
+.PHONY: flow-ci-tile-place flow-ci-tile flow-ci-tile-views flow-ci-top-synth
+flow-ci-tile-place:
+	$(call flow_clean,jtok_tile,ci)
+	$(call flow_make,jtok_tile,ci) 3_3_place_gp
+
+flow-ci-tile: flow-ci-tile-place
+	PLACED_ODB=$(TILE_PLACED_ODB) \
+	  openroad -no_init -no_splash -exit -threads 8 flow/check_floorplan.tcl
+
+flow-ci-tile-views: flow-ci-tile-place
+	rm -rf $(call tile_views,ci)
+	$(call tile_views_write,ci,$(TILE_PLACED_ODB))
+
+flow-ci-top-synth: flow-ci-tile-views
+	$(call flow_clean,jtok,ci)
+	$(call flow_make,jtok,ci) JTOK_TILE_VIEWS=$(CURDIR)/$(call tile_views,ci) $(CURDIR)/$(TOP_SYNTH_V)
+	test -s $(TOP_SYNTH_V)

@@ -250,6 +250,8 @@ module jtok_merge_realign #(
 
   // read words, without the zero bits 18:7 of each entry
   logic [1:0][7:0][19:0] word_raw;
+  logic [7:0][19:0]      raw_w;
+  logic [7:0][19:0]      raw_e;
   logic                  read_w;
   logic                  read_e;
   logic                  word_clock_w;
@@ -274,15 +276,17 @@ module jtok_merge_realign #(
 
   always_ff @(posedge word_clock_w) begin
     for (int k = 0; k < 8; k++) begin
-      word_raw[0][k] <= {bus_w[32 * k + 19 +: 13], bus_w[32 * k +: 7]};
+      raw_w[k] <= {bus_w[32 * k + 19 +: 13], bus_w[32 * k +: 7]};
     end
   end
 
   always_ff @(posedge word_clock_e) begin
     for (int k = 0; k < 8; k++) begin
-      word_raw[1][k] <= {bus_e[32 * k + 19 +: 13], bus_e[32 * k +: 7]};
+      raw_e[k] <= {bus_e[32 * k + 19 +: 13], bus_e[32 * k +: 7]};
     end
   end
+
+  assign word_raw = {raw_e, raw_w};
 
   // entry transform
   logic [1:0][7:0][31:0] entry;
@@ -359,9 +363,13 @@ module jtok_merge_realign #(
         .gclk    (queue_clock[r][b])
       );
 
+      logic [31:0] stored;
+
       always_ff @(posedge queue_clock[r][b]) begin
-        queue[r][b] <= word_high[r][b] ? bank_entry[b][1] : bank_entry[b][0];
+        stored <= word_high[r][b] ? bank_entry[b][1] : bank_entry[b][0];
       end
+
+      assign queue[r][b] = stored;
     end
   end
 

@@ -95,19 +95,43 @@ module jtok_merge_resolve (
       .gclk    (slot_clock)
     );
 
+    logic       first;
+    logic       last;
+    logic [1:0] string_state;
+    logic [7:0] count0;
+    logic [7:0] count1;
+    logic       zero0;
+    logic       zero1;
+    logic [8:0] delta0;
+    logic [8:0] delta1;
+    logic [8:0] min0;
+    logic [8:0] min1;
+
     always_ff @(posedge slot_clock) begin
-      slot_first[s] <= res_first[T];
-      slot_last[s] <= res_last[T];
-      slot_string[s] <= res_string[2 * T +: 2];
-      slot_count0[s] <= res_count0[8 * T +: 8];
-      slot_count1[s] <= res_count1[8 * T +: 8];
-      slot_zero0[s] <= (res_count0[8 * T +: 8] == 8'd0);
-      slot_zero1[s] <= (res_count1[8 * T +: 8] == 8'd0);
-      slot_delta0[s] <= res_delta0[9 * T +: 9];
-      slot_delta1[s] <= res_delta1[9 * T +: 9];
-      slot_min0[s] <= res_min0[9 * T +: 9];
-      slot_min1[s] <= res_min1[9 * T +: 9];
+      first <= res_first[T];
+      last <= res_last[T];
+      string_state <= res_string[2 * T +: 2];
+      count0 <= res_count0[8 * T +: 8];
+      count1 <= res_count1[8 * T +: 8];
+      zero0 <= (res_count0[8 * T +: 8] == 8'd0);
+      zero1 <= (res_count1[8 * T +: 8] == 8'd0);
+      delta0 <= res_delta0[9 * T +: 9];
+      delta1 <= res_delta1[9 * T +: 9];
+      min0 <= res_min0[9 * T +: 9];
+      min1 <= res_min1[9 * T +: 9];
     end
+
+    assign slot_first[s] = first;
+    assign slot_last[s] = last;
+    assign slot_string[s] = string_state;
+    assign slot_count0[s] = count0;
+    assign slot_count1[s] = count1;
+    assign slot_zero0[s] = zero0;
+    assign slot_zero1[s] = zero1;
+    assign slot_delta0[s] = delta0;
+    assign slot_delta1[s] = delta1;
+    assign slot_min0[s] = min0;
+    assign slot_min1[s] = min1;
   end
 
   // window chunk of each tile

@@ -15,7 +15,7 @@ export VERILOG_FILES = $(sort $(filter-out $(TILE_RTL),$(wildcard $(JTOK_ROOT)/r
 export SDC_FILE = $(JTOK_ROOT)/constraints/jtok_func.sdc
 
 # hardened tile and SRAM views
-JTOK_TILE_VIEWS ?= $(JTOK_ROOT)/build/flow/jtok_tile/results/asap7/jtok_tile/base
+JTOK_TILE_VIEWS ?= $(JTOK_ROOT)/build/flow/jtok_tile/views/base
 SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 export ADDITIONAL_LEFS = $(JTOK_TILE_VIEWS)/jtok_tile.lef $(SRAM_LEF)
@@ -37,12 +37,15 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 export CLOCKGATE_MIN_FLOPS = 4
 
 # floorplan
-# Width: two columns of tile (90), port channel (6) and SRAM (33.25) beside a
-# 30 um spine, 288.5 in all, rounded up to whole sites. Height: the south band
-# (55), four tile rows (66) with three channels of 8.1, and 2.3 at the north
-# edge for the ring and scan pins, 345.6 or 1,280 rows in all. Aspect 1.20.
-export DIE_AREA = 0 0 290.736 347.76
-export CORE_AREA = 1.08 1.08 289.656 346.68
+export PRE_FLOORPLAN_TCL = $(JTOK_ROOT)/flow/common/scan_connect.tcl
+# Width: two columns of tile (81.995), port channel (6) and SRAM (33.25)
+# beside a 30 um spine, 272.49 in all, rounded up to 5,047 sites. Height: the
+# south band (55), four tile rows (61.238) with three channels of 8.1, and
+# 2.3 at the north edge for the ring and scan pins, 326.552 rounded up to
+# 1,210 rows. A margin of 1.08 all round gives a die of 274.698 x 328.86,
+# aspect 1.20.
+export DIE_AREA = 0 0 274.698 328.86
+export CORE_AREA = 1.08 1.08 273.618 327.78
 export JTOK_BAND_HEIGHT = 55
 export JTOK_ROW_CHANNEL = 8.1
 export JTOK_PORT_CHANNEL = 6

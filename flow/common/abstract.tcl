@@ -1,0 +1,44 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# One corner a session. With several loaded, write_timing_model gives every
+# view the slow corner's clock-to-output, which hides hold misses at the top.
+set view_corner $::env(CORNERS)
+if {[llength $view_corner] != 1} {
+  utl::error FLW 921 "views are written one corner a session, got: $view_corner"
+}
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(VIEW_SOURCE)
+
+# A database before the clock tree has ideal clocks, so a view written from
+# it starts every arc at the clock port with no insertion delay. The top
+# must allow for the routed tile's latency once that exists.
+if {[lindex [extract_stage $::env(VIEW_SOURCE)] 0] >= 4} {
+  set ::clock_tree_built 1
+}
+
+# The level's SDC without set_driving_cell, because write_timing_model adds
+# the clock port's driving cell to every arc and the top then reads hold
+# through the view about 25 ps better than flat timing does.
+set view_dir $::env(VIEW_DIR)
+set sdc_in [open $::env(VIEW_SDC) r]
+set sdc_out [open $view_dir/$::env(DESIGN_NAME)_views.sdc w]
+foreach line [split [read $sdc_in] "\n"] {
+  if {![string match "set_driving_cell *" [string trimleft $line]]} {
+    puts $sdc_out $line
+  }
+}
+close $sdc_in
+close $sdc_out
+read_sdc $view_dir/$::env(DESIGN_NAME)_views.sdc
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model -scene $view_corner -library_name $::env(DESIGN_NAME)_$view_corner \
+  $view_dir/$::env(DESIGN_NAME)_$view_corner.lib
+
+if {$view_corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $view_dir/$::env(DESIGN_NAME).lef
+}
