@@ -8,13 +8,14 @@ THREADS ?= 8
 -include flow/flow.mk
 -include tests/bench.mk
 
-.PHONY: help test ci model-test cases signoff-quick early-tile early-top check-floorplan latency model
+.PHONY: help test ci model-test cases signoff-quick early-tile early-top flow-checks latency fourstate
 
 help:
 	@echo "make test          checks that CI runs (model, bench, mutants, tile placement, early sign-off, floorplan)"
 	@echo "make model-test    reference model unit tests"
 	@echo "make cases         regenerate tests/cases from the reference model"
 	@echo "make latency       merge latency unit bench"
+	@echo "make fourstate     four-state reset check of the RTL (Icarus)"
 	@echo "make tile-place    tile flow through global placement"
 	@echo "make top-place     top flow through global placement"
 	@echo "make signoff       every level to GDS and the whole sign-off (hours)"
@@ -33,25 +34,39 @@ LATENCY_DIR := build/latency
 
 latency:
 	mkdir -p $(LATENCY_DIR)
-	verilator --binary --timing -Wno-fatal -j $(THREADS) --Mdir $(LATENCY_DIR) --top-module jtok_merge_tb \
+	verilator --binary --timing --assert -Wno-fatal -j $(THREADS) --Mdir $(LATENCY_DIR) --top-module jtok_merge_tb \
 	  -f rtl/files.f tb/cells/ICGx1_ASAP7_75t_R.v tb/jtok_merge_tb.sv -o merge_tb > $(LATENCY_DIR)/build.log
 	$(LATENCY_DIR)/merge_tb | tee $(LATENCY_DIR)/run.log
-	tail -1 $(LATENCY_DIR)/run.log | grep -qx "BENCH PASS"
+	grep -qx "BENCH PASS" $(LATENCY_DIR)/run.log
+	! grep -q "BENCH FAIL\|Assertion failed" $(LATENCY_DIR)/run.log
+
+# four-state reset check of the RTL (Icarus)
+
+FOURSTATE_DIR := build/fourstate
+
+fourstate:
+	mkdir -p $(FOURSTATE_DIR)
+	iverilog -g2012 -gno-assertions -o $(FOURSTATE_DIR)/sim -s fourstate_tb \
+	  $$(cat rtl/files.f) tb/models/fakeram7_64x256.sv tb/cells/ICGx1_ASAP7_75t_R.v tests/fourstate_tb.sv \
+	  > $(FOURSTATE_DIR)/build.log 2>&1
+	timeout 300 vvp -n $(FOURSTATE_DIR)/sim | tee $(FOURSTATE_DIR)/run.log
+	grep -qx "FOURSTATE PASS" $(FOURSTATE_DIR)/run.log
 
 # sign-off in CI
+# The bench and mutants run beside the flow checks; each has its own folder.
 
 signoff-quick:
-	$(SIGNOFF) run signoff/jtok.toml --only lock,design,bench,mutants --out build/signoff/ci_top
+	$(SIGNOFF) run signoff/jtok.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_top
 
-early-tile: tile-place
-	$(SIGNOFF) run signoff/jtok_tile.toml --early $(TILE_PLACED_ODB) --out build/signoff/early_tile
+early-tile: flow-ci-tile
+	$(SIGNOFF) run signoff/jtok_tile.toml --early $(TILE_PLACED_ODB) -j 4 --out build/signoff/early_tile
 
-early-top: top-synth
-	$(SIGNOFF) run signoff/jtok.toml --early $(TOP_SYNTH_V) --out build/signoff/early_top
+early-top: flow-ci-top-synth
+	$(SIGNOFF) run signoff/jtok.toml --early $(TOP_SYNTH_V) -j 4 --out build/signoff/early_top
 
-check-floorplan: tile-place
-	openroad -exit -no_init -threads 1 flow/check_floorplan.tcl $(TILE_PLACED_ODB)
+flow-checks: early-tile early-top
 
-test: model-test signoff-quick early-tile early-top check-floorplan
+test: model-test fourstate latency
+	$(MAKE) -j 2 signoff-quick flow-checks
 
 ci: test

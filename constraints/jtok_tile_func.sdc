@@ -25,10 +25,12 @@ set_load 10 [all_outputs]
 
 # core ports, from and to registers in the top
 set core [at_mean_arrival clk]
+# The feed bus crosses the whole spine; 557 ps were seen at tile 6 in the
+# placed top, so the budget is 600 ps.
 set spine_inputs [get_ports -filter "direction == input" {rst feed_* tape_buf_free*}]
-set_input_delay {*}$core -max 300 $spine_inputs
+set_input_delay {*}$core -max 600 $spine_inputs
 set_input_delay {*}$core -min 0 $spine_inputs
-set_input_delay {*}$core -max 350 [get_ports tape_wr_ack]
+set_input_delay {*}$core -max 550 [get_ports tape_wr_ack]
 set_input_delay {*}$core -min 0 [get_ports tape_wr_ack]
 set spine_outputs [get_ports {res_* feed_credit tape_claim*}]
 set_output_delay {*}$core -max 400 $spine_outputs

@@ -361,12 +361,15 @@ until its first snapshot, about 3 to 6 ``ring_clk`` cycles later.
 Memory BIST
 -----------
 
-A write of 1 to ``BIST_CTRL`` bit 0 sends one start request to the core. The
-core first holds ``in_ready`` low for two cycles, so that a beat accepted in
-the cycle of the request reaches staging, then checks that the core is idle:
-the input register, staging, the dealer, every tile, every tape buffer, the
-merge, the realigner and the output registers hold nothing. If so, BIST runs;
-otherwise the request is refused, ``refused`` is set and traffic continues
+A write of 1 to ``BIST_CTRL`` bit 0 sends one start request to the core.
+Once the request has crossed into the core, ``in_ready`` falls and the core
+checks at the end of the second cycle with ``in_ready`` low that it is idle,
+so a beat accepted at the edge where ``in_ready`` falls has reached staging
+and makes the request refused. Idle means that the input register, staging,
+the dealer, every tile, every tape buffer, the merge, the realigner and the
+output registers hold nothing. If so, BIST runs and ``in_ready`` stays low
+until it ends. Otherwise the request is refused, ``refused`` is set,
+``in_ready`` rises again after exactly three cycles low, and traffic continues
 unchanged. A request that arrives while BIST runs is refused.
 
 BIST tests all ten macros in parallel with March C- (write 0 up; read 0 write 1

@@ -360,13 +360,16 @@ typical view).
 Tile port budgets
 -----------------
 
-Tile port delays are derived from the top's paths at the slow corner. Feed and
-control inputs leave top registers in the spine and cross up to 150 um of
-spine and channel: 60 ps clock-to-output, about 190 ps of buffered wire, so
-the tile's input delay is 300 ps, leaving 670 ps inside the tile after the
-30 ps uncertainty. ``tape_wr_ack`` is decoded from the merge's registered read
-enable in the wrapper beside the tile: input delay 350 ps. Tile outputs go to
-a top register in the spine (``res_*``, ``feed_credit``, ``tape_claim*``) with
-output delay 400 ps; ``tape_wr_*`` go through the wrapper's multiplexer to the
-SRAM's pins, which need 50 ps of setup plus the 10% derate on a typical-only
-view, output delay 450 ps. Ring ports use 50% of the ring period.
+Tile port delays are derived from the top's paths at the slow corner and
+checked against the placed top (run top-p2). Feed and control inputs leave
+registers of the dealer in the south band and cross the spine to the farthest
+tile: the feed bus arrived at tile 6 after 557 ps, so the tile's input delay
+for ``feed_*``, ``rst`` and ``tape_buf_free`` is 600 ps, leaving 370 ps inside
+the tile after the 30 ps uncertainty, enough for a pin-to-register path and
+the root clock gate's enable. ``tape_wr_ack`` is decoded in the wrapper from
+the merge's registered read enable and arrived after 500 ps: input delay
+550 ps. Tile outputs go to a top register in the spine (``res_*``,
+``feed_credit``, ``tape_claim*``) with output delay 400 ps; ``tape_wr_*`` go
+through the wrapper's multiplexer to the SRAM's pins, which need 50 ps of
+setup plus the 10% derate on a typical-only view, output delay 450 ps. Ring
+ports use 50% of the ring period.

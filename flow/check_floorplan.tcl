@@ -60,6 +60,7 @@ verdict [expr {$lowest eq "M2" && $highest eq "M6"}] "routing layers $lowest to 
 # scan flops
 set flops 0
 set plain {}
+set loose {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isSequential] || [string match ICG* [$master getName]]} {
@@ -68,10 +69,17 @@ foreach inst [$block getInsts] {
   incr flops
   if {![string match SDFH* [$master getName]]} {
     lappend plain "[$inst getName] ([$master getName])"
+  } else {
+    set net [[$inst findITerm SE] getNet]
+    if {$net eq "NULL" || [$net getName] ne "scan_en"} {
+      lappend loose [$inst getName]
+    }
   }
 }
 verdict [expr {$flops > 0 && ![llength $plain]}] \
   "$flops flops, [llength $plain] without scan: [lrange $plain 0 2]"
+verdict [expr {![llength $loose]}] \
+  "scan enable of every scan flop on scan_en, [llength $loose] elsewhere: [lrange $loose 0 2]"
 
 # supply pins
 foreach supply {VDD VSS} {

@@ -170,6 +170,30 @@ set clock_index [lsearch -exact $order clk]
 set center_ok [expr {$clock_index >= 0 && abs($clock_index - [llength $order] / 2) <= 2}]
 verdict $center_ok "clk at the centre of the south pins (position $clock_index of [llength $order])"
 
+# scan flops
+set flops 0
+set plain {}
+set loose {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+    continue
+  }
+  incr flops
+  if {![string match SDFH* [$master getName]]} {
+    lappend plain "[$inst getName] ([$master getName])"
+  } else {
+    set net [[$inst findITerm SE] getNet]
+    if {$net eq "NULL" || [$net getName] ne "scan_en"} {
+      lappend loose [$inst getName]
+    }
+  }
+}
+verdict [expr {$flops > 0 && ![llength $plain]}] \
+  "$flops flops, [llength $plain] without scan: [lrange $plain 0 2]"
+verdict [expr {![llength $loose]}] \
+  "scan enable of every scan flop on scan_en, [llength $loose] elsewhere: [lrange $loose 0 2]"
+
 # routing layers
 set max_layer [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
 set min_layer [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]

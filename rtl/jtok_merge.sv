@@ -141,6 +141,7 @@ module jtok_merge (
   ) u_reader (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (scan_en),
     .next_chunk        (next_chunk),
     .bypass_valid      (bypass_valid),
     .bypass_lane       (bypass_lane),

@@ -3,6 +3,7 @@ module jtok_merge_reader #(
 ) (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_en,
 
   input  logic [3:0]        next_chunk,
   input  logic              bypass_valid,
@@ -61,13 +62,48 @@ module jtok_merge_reader #(
 
   localparam int CREDIT_BITS = $clog2(CAPACITY + 1);
 
+  // read plan of a chunk from its entry count
+  typedef struct packed {
+    logic [3:0] left;
+    logic       word_now;
+    logic       final_word;
+    logic [3:0] count;
+    logic [3:0] last_count;
+    logic [3:0] first_count;
+    logic [4:0] need_open;
+    logic [4:0] need_close;
+    logic [5:0] room_open;
+    logic [5:0] room_close;
+  } plan_t;
+
+  function automatic plan_t plan_of(input logic [7:0] entries);
+    plan_t plan;
+    logic  whole;
+    whole = entries[2:0] == 3'd0;
+    plan.last_count = whole ? 4'd8 : {1'b0, entries[2:0]};
+    plan.left = entries[6:3] - 4'(whole && (entries != 8'd0));
+    plan.word_now = (entries > 8'd8);
+    plan.final_word = (entries <= 8'd16);
+    plan.count = (plan.word_now && plan.final_word) ? plan.last_count : 4'd8;
+    plan.first_count = (entries >= 8'd8) ? 4'd8 : {1'b0, entries[2:0]};
+    plan.need_open = plan.word_now ? {1'b0, plan.count} : 5'd0;
+    plan.need_close = plan.need_open + {4'd0, plan.final_word};
+    plan.room_open = {1'b0, plan.need_open} + 6'd9;
+    plan.room_close = {1'b0, plan.need_close} + 6'd9;
+    return plan;
+  endfunction
+
   logic [CREDIT_BITS-1:0] credit;
   logic [3:0]             refund;
-  logic [3:0]             read_chunk_next;
 
   // current chunk
   logic        current_active;
-  logic [4:0]  current_left;
+  logic [3:0]  current_left;
+  logic        current_word_now;
+  logic        current_final;
+  logic [3:0]  current_count;
+  logic [4:0]  current_need;
+  logic [5:0]  current_room;
   logic [3:0]  current_word;
   logic [3:0]  current_last_count;
   logic        current_lane;
@@ -79,131 +115,98 @@ module jtok_merge_reader #(
   logic [15:0] current_base;
   logic [8:0]  current_delta;
   logic [8:0]  current_min;
-  logic [32:0] current_index;
-  logic        current_boundary;
+  logic [12:0] current_index;
 
   // stream state after the last completed chunk
   logic [15:0] run_base;
-  logic [32:0] run_index;
-  logic        run_boundary;
   logic        run_below;
 
-  // candidate for the next start
+  // stream state after the last started chunk
+  logic [12:0] chain_index;
+  logic [19:0] chain_high;
+  logic [19:0] chain_high_next;
+  logic        chain_upper;
+
   logic [3:0]  start_chunk;
   logic [2:0]  start_tile;
+  logic [7:0]  start_select;
+
+  logic        current_go;
+  logic        complete;
+  logic        start;
+  logic [15:0] current_end;
+  logic        current_below;
+
+  // current chunk this cycle
+  always_comb begin
+    current_go = current_active && ({{(CREDIT_BITS-5){1'b0}}, current_need} <= credit);
+    complete = current_go && current_final;
+    current_end = current_base + {{7{current_delta[8]}}, current_delta};
+    current_below = (!current_first && run_below) || ($signed(current_base + {{7{current_min[8]}}, current_min}) < 16'sd0);
+  end
+
+  // next chunk to start, from its record or straight from the resolution
   logic        start_record;
+  logic        start_ready;
   logic        start_lane;
   logic        start_empty;
   logic        start_first;
   logic        start_last;
   logic        start_string;
-  logic [7:0]  start_count;
+  logic        start_upper;
+  logic        start_boundary;
+  logic [15:0] start_base;
+  logic [12:0] start_index;
+  logic [19:0] start_high;
   logic [8:0]  start_delta;
   logic [8:0]  start_min;
-  logic [4:0]  start_words;
-  logic [3:0]  start_last_count;
-  logic [3:0]  start_word_count;
-  logic        start_upper;
-  logic [15:0] start_base;
-  logic [32:0] start_index;
-  logic        start_boundary;
-  logic [15:0] previous_end;
-  logic [12:0] previous_index;
-  logic [32:0] previous_index_next;
+  plan_t       plan0;
+  plan_t       plan1;
+  plan_t       start_plan;
+  logic [4:0]  start_need;
+  logic [5:0]  start_room;
 
-  logic        current_word_now;
-  logic        current_final;
-  logic [3:0]  current_count;
-  logic [4:0]  current_need;
-  logic [15:0] current_end;
-  logic        current_below;
-  logic        current_go;
-  logic        complete;
-  logic        start;
-  logic [4:0]  consumed;
+  assign start_tile = start_chunk[2:0];
 
-  // current chunk this cycle
   always_comb begin
-    current_word_now = current_active && (current_left != 5'd0);
-    current_final = current_active && (current_left <= 5'd1);
-    current_count = (current_left == 5'd1) ? current_last_count : 4'd8;
-    current_need = (current_word_now ? {1'b0, current_count} : 5'd0) + {4'd0, current_final && current_last};
-    current_end = current_base + {{7{current_delta[8]}}, current_delta};
-    current_below = (!current_first && run_below) || ($signed(current_base + {{7{current_min[8]}}, current_min}) < 16'sd0);
-    current_go = current_active && ({{(CREDIT_BITS-5){1'b0}}, current_need} <= credit);
-    complete = current_go && current_final;
-  end
+    start_record = (record_valid & start_select) != 8'd0;
+    start_ready = start_record || bypass_valid;
+    start_lane = start_record ? ((record_lane & start_select) != 8'd0) : bypass_lane;
+    start_empty = start_record ? ((record_empty & start_select) != 8'd0) : bypass_empty;
+    start_first = start_record ? ((record_first & start_select) != 8'd0) : bypass_first;
+    start_last = start_record ? ((record_last & start_select) != 8'd0) : bypass_last;
+    start_string = start_record ? ((record_string & start_select) != 8'd0) : bypass_string;
 
-  // next chunk to start, from its record or straight from the resolution
-  always_comb begin
-    start_chunk = current_active ? read_chunk_next : read_chunk;
-    start_tile = start_chunk[2:0];
-    start_record = record_valid[start_tile];
-    start_lane = start_record ? record_lane[start_tile] : bypass_lane;
-    start_empty = start_record ? record_empty[start_tile] : bypass_empty;
-    start_first = start_record ? record_first[start_tile] : bypass_first;
-    start_last = start_record ? record_last[start_tile] : bypass_last;
-    start_string = start_record ? record_string[start_tile] : bypass_string;
-
-    // an empty slot may already hold a later chunk, and an empty lane has
-    // neither a depth change nor a minimum
-    start_count = 8'd0;
+    // both lanes are planned before the lane is known; an empty chunk's slot
+    // may already hold a later chunk, so its values are forced to zero
+    plan0 = plan_of(slot_count0[start_chunk]);
+    plan1 = plan_of(slot_count1[start_chunk]);
+    start_plan = plan_of(8'd0);
     start_delta = 9'd0;
     start_min = 9'd0;
     if (!start_empty) begin
-      start_count = start_lane ? slot_count1[start_chunk] : slot_count0[start_chunk];
+      start_plan = start_lane ? plan1 : plan0;
       start_delta = start_lane ? slot_delta1[start_chunk] : slot_delta0[start_chunk];
       start_min = start_lane ? slot_min1[start_chunk] : slot_min0[start_chunk];
     end
+    start_need = start_last ? start_plan.need_close : start_plan.need_open;
+    start_room = start_last ? start_plan.room_close : start_plan.room_open;
 
-    start_words = start_count[7:3] + {4'd0, start_count[2:0] != 3'd0};
-    start_last_count = (start_count[2:0] == 3'd0) ? 4'd8 : {1'b0, start_count[2:0]};
-    start_word_count = 4'd0;
-    if (start_words == 5'd1) begin
-      start_word_count = start_last_count;
-    end else if (start_words != 5'd0) begin
-      start_word_count = 4'd8;
-    end
-
-    previous_end = current_active ? current_end : run_base;
-    previous_index = current_active ? current_index[12:0] : run_index[12:0];
-    previous_index_next = current_active ? current_index + 33'd1 : run_index + 33'd1;
-    start_upper = !start_first && (current_active ? current_boundary : run_boundary);
-    start_base = start_first ? 16'd0 : previous_end;
-    start_index = start_first ? 33'd0 : previous_index_next;
-    start_boundary = !start_first && (previous_index == 13'h1ffe);
+    start_upper = !start_first && chain_upper;
+    start_boundary = !start_first && (chain_index == 13'h1fff);
+    start_base = start_first ? 16'd0 : (current_active ? current_end : run_base);
+    start_index = start_first ? 13'd0 : chain_index;
+    start_high = start_first ? 20'd0 : chain_high;
   end
 
-  // start readiness for both reader states, worked out side by side
-  logic       idle_ready;
-  logic       busy_ready;
-  logic       busy_first;
-  logic       idle_room;
-  logic       busy_room;
-  logic [5:0] busy_need;
-
-  always_comb begin
-    idle_ready = record_valid[read_chunk[2:0]] || (bypass_valid && (next_chunk == read_chunk));
-    busy_ready = record_valid[read_chunk_next[2:0]] || (bypass_valid && (next_chunk == read_chunk_next));
-    busy_first = record_valid[read_chunk_next[2:0]] ? record_first[read_chunk_next[2:0]] : bypass_first;
-    busy_need = 6'd9 + {1'b0, current_need};
-    idle_room = credit >= CREDIT_BITS'(9);
-    busy_room = {{(CREDIT_BITS-6){1'b0}}, busy_need} <= credit;
-  end
-
+  // The room test assumes an upper-offset entry for every start, and the
+  // need of an idle reader is zero, so one comparison serves both states.
   // A start follows a completion in the same cycle only inside a stream, and
   // an upper-offset entry only starts a cycle's entries, so that at most two
   // words and no more than 16 entries enter the realigner per cycle.
-  // The room test assumes an upper-offset entry for every start, which costs
-  // at most a cycle when exactly one credit is short and keeps the start's
-  // own flags out of the test.
   always_comb begin
-    if (current_active) begin
-      start = busy_ready && busy_room && complete && !current_last && !(current_boundary && !busy_first && current_word_now);
-    end else begin
-      start = idle_ready && idle_room;
-    end
-    consumed = (current_go ? current_need : 5'd0) + (start ? {4'd0, start_upper} + 5'd8 : 5'd0);
+    start = start_ready && ({{(CREDIT_BITS-6){1'b0}}, current_room} <= credit)
+         && (!current_active || (complete && !current_last && !(chain_upper && !start_first && current_word_now)));
   end
 
   assign take_valid = start;
@@ -218,25 +221,21 @@ module jtok_merge_reader #(
   assign waiting = !current_active;
 
   // credits for realigner entries
-  logic [CREDIT_BITS-1:0] credit_after_go;
-  logic [3:0]             start_refund;
+  // Every start is charged nine and the unused part is refunded a cycle
+  // later, which keeps the start's own count and flags out of the credit path.
+  logic [CREDIT_BITS-1:0] credit_free;
+  logic [CREDIT_BITS-1:0] credit_go;
 
-  assign credit_after_go = credit + CREDIT_BITS'(emit_count) + CREDIT_BITS'(refund) - (current_go ? CREDIT_BITS'(current_need) : '0);
-  assign start_refund = 4'd8 - start_word_count;
+  assign credit_free = credit + CREDIT_BITS'(emit_count) + CREDIT_BITS'(refund);
+  assign credit_go = current_go ? credit_free - CREDIT_BITS'(current_need) : credit_free;
 
-  // A start is charged a full word and the unused part is refunded in the
-  // next cycle, which keeps the slot count multiplexer out of the credit path.
   always_ff @(posedge clk) begin
     if (rst) begin
       credit <= CREDIT_BITS'(CAPACITY);
       refund <= 4'd0;
     end else begin
-      if (start) begin
-        credit <= start_upper ? credit_after_go - CREDIT_BITS'(9) : credit_after_go - CREDIT_BITS'(8);
-      end else begin
-        credit <= credit_after_go;
-      end
-      refund <= start ? start_refund : 4'd0;
+      credit <= start ? credit_go - CREDIT_BITS'(9) : credit_go;
+      refund <= start ? 4'd9 - start_plan.first_count - {3'd0, start_upper} : 4'd0;
     end
   end
 
@@ -244,12 +243,16 @@ module jtok_merge_reader #(
   always_ff @(posedge clk) begin
     if (rst) begin
       read_chunk <= 4'd0;
-      read_chunk_next <= 4'd1;
+      start_chunk <= 4'd0;
+      start_select <= 8'd1;
       current_active <= 1'b0;
     end else begin
       if (complete) begin
-        read_chunk <= read_chunk_next;
-        read_chunk_next <= read_chunk_next + 4'd1;
+        read_chunk <= read_chunk + 4'd1;
+      end
+      if (start) begin
+        start_chunk <= start_chunk + 4'd1;
+        start_select <= {start_select[6:0], start_select[7]};
       end
       if (start) begin
         current_active <= 1'b1;
@@ -259,11 +262,45 @@ module jtok_merge_reader #(
     end
   end
 
+  // word steps of the current chunk
+  logic [3:0] step_left;
+  logic       step_word_now;
+  logic       step_final;
+  logic [3:0] step_count;
+  logic [4:0] step_need;
+
+  always_comb begin
+    step_left = current_left - 4'd1;
+    step_word_now = current_left >= 4'd2;
+    step_final = current_left <= 4'd2;
+    step_count = (current_left == 4'd2) ? current_last_count : 4'd8;
+    step_need = (step_word_now ? {1'b0, step_count} : 5'd0) + {4'd0, step_final && current_last};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      current_need <= 5'd0;
+      current_room <= 6'd9;
+    end else if (start) begin
+      current_need <= start_need;
+      current_room <= start_room;
+    end else if (complete) begin
+      current_need <= 5'd0;
+      current_room <= 6'd9;
+    end else if (current_go) begin
+      current_need <= step_need;
+      current_room <= {1'b0, step_need} + 6'd9;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (start) begin
-      current_left <= start_words - {4'd0, start_words != 5'd0};
+      current_left <= start_plan.left;
+      current_word_now <= start_plan.word_now;
+      current_final <= start_plan.final_word;
+      current_count <= start_plan.count;
       current_word <= 4'd1;
-      current_last_count <= start_last_count;
+      current_last_count <= start_plan.last_count;
       current_lane <= start_lane;
       current_full <= !start_empty;
       current_emitted <= start_upper || !start_empty;
@@ -274,9 +311,11 @@ module jtok_merge_reader #(
       current_delta <= start_delta;
       current_min <= start_min;
       current_index <= start_index;
-      current_boundary <= start_boundary;
-    end else if (current_go) begin
-      current_left <= current_left - {4'd0, current_word_now};
+    end else if (current_go && current_word_now) begin
+      current_left <= step_left;
+      current_word_now <= step_word_now;
+      current_final <= step_final;
+      current_count <= step_count;
       current_word <= current_word + 4'd1;
     end
   end
@@ -284,45 +323,75 @@ module jtok_merge_reader #(
   always_ff @(posedge clk) begin
     if (rst) begin
       run_base <= 16'd0;
-      run_index <= 33'd0;
-      run_boundary <= 1'b0;
       run_below <= 1'b0;
     end else if (complete) begin
       run_base <= current_end;
-      run_index <= current_index;
-      run_boundary <= current_boundary;
       run_below <= current_below;
     end
   end
 
+  // The chain registers load only on a start and sit behind their own gate,
+  // which keeps the late start out of the index increment.
+  // The high part of the index steps once every 8192 chunks, so its
+  // increment is registered and may lag its input by a cycle.
+  logic chain_clock;
+
+  jtok_clock_gate u_gate_chain (
+    .clk     (clk),
+    .enable  (start || rst),
+    .scan_en (scan_en),
+    .gclk    (chain_clock)
+  );
+
+  always_ff @(posedge chain_clock) begin
+    if (rst) begin
+      chain_index <= 13'd1;
+      chain_high <= 20'd0;
+      chain_upper <= 1'b0;
+    end else begin
+      chain_index <= start_first ? 13'd1 : chain_index + 13'd1;
+      if (start_first) begin
+        chain_high <= 20'd0;
+      end else if (chain_index == 13'h1fff) begin
+        chain_high <= chain_high_next;
+      end
+      chain_upper <= start_boundary;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    chain_high_next <= chain_high + 20'd1;
+  end
+
   // tape reads
   // Consecutive chunks sit on tiles of opposite parity, so the two reads of
-  // a cycle never share a bus.
+  // a cycle never share a bus and the bus alone tells them apart.
+  logic       read_now;
+  logic       start_read;
+  logic [5:0] current_address;
+  logic [5:0] start_address;
+
+  assign read_now = current_go && current_word_now;
+  assign start_read = start && !start_empty;
+  assign current_address = {read_chunk[3], current_lane, current_word};
+  assign start_address = {start_chunk[3], start_lane, 4'd0};
+
   always_ff @(posedge clk) begin
     if (rst) begin
       rd_en <= 8'd0;
     end else begin
       for (int t = 0; t < 8; t++) begin
-        rd_en[t] <= (current_go && current_word_now && (read_chunk[2:0] == t[2:0]))
-                 || (start && !start_empty && (start_tile == t[2:0]));
+        rd_en[t] <= (read_now && (read_chunk[2:0] == t[2:0])) || (start_read && (start_tile == t[2:0]));
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (current_go && current_word_now) begin
-      if (read_chunk[0]) begin
-        rd_addr_e <= {read_chunk[3], current_lane, current_word};
-      end else begin
-        rd_addr_w <= {read_chunk[3], current_lane, current_word};
-      end
+    if ((read_now && read_chunk[0]) || (start_read && start_tile[0])) begin
+      rd_addr_e <= (current_active && read_chunk[0]) ? current_address : start_address;
     end
-    if (start && !start_empty) begin
-      if (start_tile[0]) begin
-        rd_addr_e <= {start_chunk[3], start_lane, 4'd0};
-      end else begin
-        rd_addr_w <= {start_chunk[3], start_lane, 4'd0};
-      end
+    if ((read_now && !read_chunk[0]) || (start_read && !start_tile[0])) begin
+      rd_addr_w <= (current_active && !read_chunk[0]) ? current_address : start_address;
     end
   end
 
@@ -331,11 +400,11 @@ module jtok_merge_reader #(
   logic meta_load;
   logic meta_open;
 
-  assign meta_load = (current_go && current_word_now) || (complete && current_last) || (start && (start_upper || !start_empty));
+  assign meta_load = read_now || (complete && current_last) || (start && (start_upper || !start_empty));
 
   // the fields are read only behind meta_valid, so they load on a wider,
   // earlier condition than meta_load
-  assign meta_open = current_active || idle_ready;
+  assign meta_open = current_active || start_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -348,37 +417,44 @@ module jtok_merge_reader #(
   always_ff @(posedge clk) begin
     if (meta_open) begin
       meta_upper <= start && start_upper;
-      meta_upper_offset <= start_index[32:13];
+      meta_upper_offset <= start_high;
       meta_end <= complete && current_last;
       meta_end_depth <= current_end[7:0];
       meta_end_flags <= {current_string, current_end != 16'd0, current_below};
-      if (current_go && current_word_now) begin
+      if (read_now) begin
         meta_first_valid <= 1'b1;
         meta_first_bus <= read_chunk[0];
         meta_first_count <= current_count;
         meta_first_base <= current_base;
-        meta_first_index <= current_index[12:0];
-        meta_second_valid <= start && !start_empty;
+        meta_first_index <= current_index;
+        meta_second_valid <= start_read;
       end else begin
-        meta_first_valid <= start && !start_empty;
+        meta_first_valid <= start_read;
         meta_first_bus <= start_tile[0];
-        meta_first_count <= start_word_count;
+        meta_first_count <= start_plan.first_count;
         meta_first_base <= start_base;
-        meta_first_index <= start_index[12:0];
+        meta_first_index <= start_index;
         meta_second_valid <= 1'b0;
       end
-      meta_second_count <= start_word_count;
+      meta_second_count <= start_plan.first_count;
       meta_second_base <= start_base;
-      meta_second_index <= start_index[12:0];
+      meta_second_index <= start_index;
     end
   end
 
   // never both buses from one tile parity
   one_bus_per_chunk: assert property (@(posedge clk) disable iff (rst)
-    !(current_go && current_word_now && start && !start_empty && (start_tile[0] == read_chunk[0])));
+    !(read_now && start_read && (start_tile[0] == read_chunk[0])));
+
+  // without a record the next chunk to start is the oldest unresolved one
+  bypass_is_head: assert property (@(posedge clk) disable iff (rst)
+    !(bypass_valid && !start_record) || (next_chunk == start_chunk));
+
+  select_matches_chunk: assert property (@(posedge clk) disable iff (rst)
+    start_select[start_tile]);
 
   // credits never go below zero
   credit_floor: assert property (@(posedge clk) disable iff (rst)
-    {{(CREDIT_BITS-5){1'b0}}, consumed} <= credit + CREDIT_BITS'(emit_count) + CREDIT_BITS'(refund));
+    !start || ({{(CREDIT_BITS-4){1'b0}}, 4'd9} <= credit_go));
 
 endmodule

@@ -80,22 +80,20 @@ module jtok_merge_realign #(
 
   always_ff @(posedge clk) begin
     if (meta_valid) begin
-      sample_description <= '{
-        upper:        meta_upper,
-        upper_offset: meta_upper_offset,
-        first_valid:  meta_first_valid,
-        first_bus:    meta_first_bus,
-        first_count:  meta_first_count,
-        first_base:   meta_first_base,
-        first_index:  meta_first_index,
-        end_entry:    meta_end,
-        end_depth:    meta_end_depth,
-        end_flags:    meta_end_flags,
-        second_valid: meta_second_valid,
-        second_count: meta_second_count,
-        second_base:  meta_second_base,
-        second_index: meta_second_index
-      };
+      sample_description.upper <= meta_upper;
+      sample_description.upper_offset <= meta_upper_offset;
+      sample_description.first_valid <= meta_first_valid;
+      sample_description.first_bus <= meta_first_bus;
+      sample_description.first_count <= meta_first_count;
+      sample_description.first_base <= meta_first_base;
+      sample_description.first_index <= meta_first_index;
+      sample_description.end_entry <= meta_end;
+      sample_description.end_depth <= meta_end_depth;
+      sample_description.end_flags <= meta_end_flags;
+      sample_description.second_valid <= meta_second_valid;
+      sample_description.second_count <= meta_second_count;
+      sample_description.second_base <= meta_second_base;
+      sample_description.second_index <= meta_second_index;
     end
   end
 
@@ -122,36 +120,43 @@ module jtok_merge_realign #(
     place_upper = {4'd0, sample_description.upper};
     place_end = {4'd0, sample_description.end_entry};
     place_incoming = sample_valid ? place_upper + place_first + place_end + place_second : 5'd0;
-    for (int b = 0; b < 8; b++) begin
-      place_row_low[b] = (b[2:0] < write_bank) ? row_step(write_row) : write_row;
-      place_row_high[b] = row_step(place_row_low[b]);
-      for (int half = 0; half < 2; half++) begin
-        logic [4:0] position;
-        logic [4:0] offset;
-        logic [2:0] second_offset;
-        position = {1'b0, half[0], b[2:0] - write_bank};
+  end
+
+  for (genvar b = 0; b < 8; b++) begin : g_place
+    assign place_row_low[b] = (b < int'(write_bank)) ? row_step(write_row) : write_row;
+    assign place_row_high[b] = row_step(place_row_low[b]);
+
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      logic [4:0] position;
+      logic [4:0] offset;
+      logic [2:0] second_offset;
+      source_t    source;
+
+      always_comb begin
+        position = {1'b0, 1'(half), 3'(b) - write_bank};
         offset = position - place_upper;
         second_offset = 3'(offset - place_first - place_end);
-        place_write[b][half] = position < place_incoming;
-        place_source[b][half] = '0;
+        source = '0;
         if (sample_description.upper && (position == 5'd0)) begin
-          place_source[b][half].upper = 1'b1;
+          source.upper = 1'b1;
         end else if (offset < place_first) begin
-          place_source[b][half].bus = sample_description.first_bus;
-          place_source[b][half].index = offset[2:0];
+          source.bus = sample_description.first_bus;
+          source.index = offset[2:0];
         end else if (sample_description.end_entry && (offset == place_first)) begin
-          place_source[b][half].end_entry = 1'b1;
+          source.end_entry = 1'b1;
         end else begin
-          place_source[b][half].bus = !sample_description.first_bus;
-          place_source[b][half].index = second_offset;
+          source.bus = !sample_description.first_bus;
+          source.index = second_offset;
         end
       end
+
+      assign place_write[b][half] = position < place_incoming;
+      assign place_source[b][half] = source;
     end
-    for (int r = 0; r < ROWS; r++) begin
-      for (int b = 0; b < 8; b++) begin
-        place_enable[r][b] = (place_write[b][0] && place_row_low[b][r]) || (place_write[b][1] && place_row_high[b][r]);
-        place_high[r][b] = !(place_write[b][0] && place_row_low[b][r]);
-      end
+
+    for (genvar r = 0; r < ROWS; r++) begin : g_row
+      assign place_enable[r][b] = (place_write[b][0] && place_row_low[b][r]) || (place_write[b][1] && place_row_high[b][r]);
+      assign place_high[r][b] = !(place_write[b][0] && place_row_low[b][r]);
     end
   end
 
@@ -180,18 +185,18 @@ module jtok_merge_realign #(
   logic [1:0][7:0]  sample_first_mask;
   logic [1:0][7:0]  sample_second_mask;
 
-  always_comb begin
-    for (int x = 0; x < 2; x++) begin
-      logic first_here;
-      logic second_here;
-      first_here = sample_description.first_valid && (sample_description.first_bus == x[0]);
-      second_here = sample_description.second_valid && (sample_description.first_bus != x[0]);
-      sample_base[x] = (sample_description.first_bus == x[0]) ? sample_description.first_base : sample_description.second_base;
-      sample_index[x] = (sample_description.first_bus == x[0]) ? sample_description.first_index : sample_description.second_index;
-      for (int k = 0; k < 8; k++) begin
-        sample_first_mask[x][k] = first_here && (k < 32'(sample_description.first_count));
-        sample_second_mask[x][k] = second_here && (k < 32'(sample_description.second_count));
-      end
+  for (genvar x = 0; x < 2; x++) begin : g_sample
+    logic first_here;
+    logic second_here;
+
+    assign first_here = sample_description.first_valid && (sample_description.first_bus == 1'(x));
+    assign second_here = sample_description.second_valid && (sample_description.first_bus != 1'(x));
+    assign sample_base[x] = (sample_description.first_bus == 1'(x)) ? sample_description.first_base : sample_description.second_base;
+    assign sample_index[x] = (sample_description.first_bus == 1'(x)) ? sample_description.first_index : sample_description.second_index;
+
+    for (genvar k = 0; k < 8; k++) begin : g_mask
+      assign sample_first_mask[x][k] = first_here && (k < 32'(sample_description.first_count));
+      assign sample_second_mask[x][k] = second_here && (k < 32'(sample_description.second_count));
     end
   end
 
@@ -236,16 +241,27 @@ module jtok_merge_realign #(
       word_end_flags <= sample_description.end_flags;
       word_source <= place_source;
       word_high <= place_high;
-      for (int x = 0; x < 2; x++) begin
-        word_base[x] <= sample_base[x][7:0];
-        word_base_over[x][0] <= high_byte_over(sample_base[x][15:8] - 8'd1);
-        word_base_over[x][1] <= high_byte_over(sample_base[x][15:8]);
-        word_base_over[x][2] <= high_byte_over(sample_base[x][15:8] + 8'd1);
-        word_index[x] <= sample_index[x];
-        word_first_mask[x] <= sample_first_mask[x];
-        word_second_mask[x] <= sample_second_mask[x];
+      word_index <= sample_index;
+      word_first_mask <= sample_first_mask;
+      word_second_mask <= sample_second_mask;
+    end
+  end
+
+  for (genvar x = 0; x < 2; x++) begin : g_base
+    logic [7:0] base;
+    logic [2:0] over;
+
+    always_ff @(posedge clk) begin
+      if (sample_valid) begin
+        base <= sample_base[x][7:0];
+        over[0] <= high_byte_over(sample_base[x][15:8] - 8'd1);
+        over[1] <= high_byte_over(sample_base[x][15:8]);
+        over[2] <= high_byte_over(sample_base[x][15:8] + 8'd1);
       end
     end
+
+    assign word_base[x] = base;
+    assign word_base_over[x] = over;
   end
 
   // read words, without the zero bits 18:7 of each entry
@@ -297,14 +313,16 @@ module jtok_merge_realign #(
   logic [31:0]           upper_entry;
   logic [31:0]           end_entry;
 
-  always_comb begin
-    for (int x = 0; x < 2; x++) begin
-      for (int k = 0; k < 8; k++) begin
-        logic [8:0] relative;
-        logic [8:0] sum;
-        relative = word_raw[x][k][15:7];
-        sum = {1'b0, word_base[x]} + {1'b0, relative[7:0]};
-        entry[x][k] = {word_raw[x][k][19:16], sum[7:0], word_index[x], word_raw[x][k][6:0]};
+  for (genvar x = 0; x < 2; x++) begin : g_transform
+    for (genvar k = 0; k < 8; k++) begin : g_entry
+      logic [8:0] relative;
+      logic [8:0] sum;
+
+      assign relative = word_raw[x][k][15:7];
+      assign sum = {1'b0, word_base[x]} + {1'b0, relative[7:0]};
+      assign entry[x][k] = {word_raw[x][k][19:16], sum[7:0], word_index[x], word_raw[x][k][6:0]};
+
+      always_comb begin
         if (relative[8] && !sum[8]) begin
           high[x][k] = word_base_over[x][0];
         end else if (relative[8] == sum[8]) begin
@@ -314,6 +332,9 @@ module jtok_merge_realign #(
         end
       end
     end
+  end
+
+  always_comb begin
     overflow_first = ((high[0] & word_first_mask[0]) != 8'd0) || ((high[1] & word_first_mask[1]) != 8'd0);
     overflow_second = ((high[0] & word_second_mask[0]) != 8'd0) || ((high[1] & word_second_mask[1]) != 8'd0);
     upper_entry = {4'hE, 8'd0, word_upper_offset};
@@ -338,17 +359,21 @@ module jtok_merge_realign #(
   logic [ROWS-1:0][7:0][31:0]  queue;
   logic [ROWS-1:0][7:0]        queue_clock;
 
-  always_comb begin
-    for (int b = 0; b < 8; b++) begin
-      for (int half = 0; half < 2; half++) begin
-        source_t source;
-        source = word_source[b][half];
+  for (genvar b = 0; b < 8; b++) begin : g_bank_entry
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      source_t          source;
+      logic [7:0][31:0] bus_entries;
+
+      assign source = word_source[b][half];
+      assign bus_entries = entry[source.bus];
+
+      always_comb begin
         if (source.upper) begin
           bank_entry[b][half] = upper_entry;
         end else if (source.end_entry) begin
           bank_entry[b][half] = end_entry;
         end else begin
-          bank_entry[b][half] = entry[source.bus][source.index];
+          bank_entry[b][half] = bus_entries[source.index];
         end
       end
     end
@@ -390,9 +415,13 @@ module jtok_merge_realign #(
       emit_count = (count >= COUNT_BITS'(8)) ? 5'd8 : 5'(count);
     end
     for (int b = 0; b < 8; b++) begin
+      logic [ROWS-1:0] rows;
       bank_head[b] = '0;
+      rows = head_row[b];
       for (int r = 0; r < ROWS; r++) begin
-        bank_head[b] = bank_head[b] | (queue[r][b] & {32{head_row[b][r]}});
+        logic [7:0][31:0] row_entries;
+        row_entries = queue[r];
+        bank_head[b] = bank_head[b] | (row_entries[b] & {32{rows[r]}});
       end
     end
     for (int i = 0; i < 8; i++) begin

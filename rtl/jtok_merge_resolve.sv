@@ -49,39 +49,20 @@ module jtok_merge_resolve (
   logic [15:0]      slot_valid;
   logic [15:0]      slot_first;
   logic [15:0]      slot_last;
-  logic [15:0][1:0] slot_string;
+  logic [15:0]      slot_string0;
+  logic [15:0]      slot_string1;
   logic [15:0]      slot_zero0;
   logic [15:0]      slot_zero1;
 
   logic       carry_string;
-
+  logic [7:0] head;
   logic [7:0] window_buf;
-  logic [7:0] window_ready;
-  logic [7:0] window_first;
-  logic [7:0] window_last;
-  logic [7:0] window_string0;
-  logic [7:0] window_string1;
-  logic [7:0] window_zero0;
-  logic [7:0] window_zero1;
 
-  logic [7:0] position_ready;
-  logic [7:0] position_first;
-  logic [7:0] position_out0;
-  logic [7:0] position_out1;
-  logic [7:0] position_eligible;
-  logic [7:0] position_lane;
-  logic [7:0] position_end;
-  logic [7:0] position_last;
-
-  logic [7:0] tile_eligible;
-  logic [7:0] tile_lane;
-  logic [7:0] tile_empty;
-  logic [2:0] head;
-  logic [3:0] resolved_count;
-  logic       resolved_end;
-  logic [7:0] take_record;
-
-  assign head = next_chunk[2:0];
+  // end state of a chunk as a function of its predecessor's, kept as the
+  // pair (result after outside, result after inside)
+  function automatic logic [1:0] compose(input logic [1:0] outer, input logic [1:0] inner);
+    return {inner[1] ? outer[1] : outer[0], inner[0] ? outer[1] : outer[0]};
+  endfunction
 
   // result capture
   for (genvar s = 0; s < 16; s++) begin : g_slot
@@ -123,7 +104,8 @@ module jtok_merge_resolve (
 
     assign slot_first[s] = first;
     assign slot_last[s] = last;
-    assign slot_string[s] = string_state;
+    assign slot_string0[s] = string_state[0];
+    assign slot_string1[s] = string_state[1];
     assign slot_count0[s] = count0;
     assign slot_count1[s] = count1;
     assign slot_zero0[s] = zero0;
@@ -135,79 +117,125 @@ module jtok_merge_resolve (
   end
 
   // window chunk of each tile
+  logic [7:0]      window_ready;
+  logic [7:0]      window_first;
+  logic [7:0]      window_last;
+  logic [7:0]      window_string0;
+  logic [7:0]      window_string1;
+  logic [7:0]      window_zero0;
+  logic [7:0]      window_zero1;
+  logic [7:0][1:0] window_step;
+
   always_comb begin
     for (int t = 0; t < 8; t++) begin
-      window_buf[t] = next_chunk[3] ^ (t[2:0] < head);
       window_ready[t] = slot_valid[{window_buf[t], t[2:0]}] && !record_valid[t];
       window_first[t] = slot_first[{window_buf[t], t[2:0]}];
       window_last[t] = slot_last[{window_buf[t], t[2:0]}];
-      window_string0[t] = slot_string[{window_buf[t], t[2:0]}][0];
-      window_string1[t] = slot_string[{window_buf[t], t[2:0]}][1];
+      window_string0[t] = slot_string0[{window_buf[t], t[2:0]}];
+      window_string1[t] = slot_string1[{window_buf[t], t[2:0]}];
       window_zero0[t] = slot_zero0[{window_buf[t], t[2:0]}];
       window_zero1[t] = slot_zero1[{window_buf[t], t[2:0]}];
+      window_step[t] = {window_first[t] ? window_string0[t] : window_string1[t], window_string0[t]};
     end
   end
 
-  // rotate to chunk order
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      position_ready[i] = window_ready[head + i[2:0]];
-      position_first[i] = window_first[head + i[2:0]];
-      position_out0[i] = window_string0[head + i[2:0]];
-      position_out1[i] = window_first[head + i[2:0]] ? window_string0[head + i[2:0]] : window_string1[head + i[2:0]];
-    end
+  // start-state resolution in tile order
+  // The steps of the L chunks before each tile are composed by doubling for
+  // every L, and the head picks one, so no rotation sits in the loop through
+  // carry_string.
+  logic [1:0] chain [8][8];
+  logic [7:0] tile_eligible;
+  logic [7:0] tile_start;
+  logic [7:0] tile_lane;
+  logic [7:0] tile_empty;
+  logic [7:0] tile_end;
+  logic [7:0] tile_final;
+  logic [7:0] take_record;
+
+  logic [7:0][1:0] chain_pair;
+  logic [7:0][1:0] chain_quad;
+
+  for (genvar t = 0; t < 8; t++) begin : g_chain
+    assign chain_pair[t] = compose(window_step[(t + 7) % 8], window_step[(t + 6) % 8]);
+    assign chain_quad[t] = compose(chain_pair[t], chain_pair[(t + 6) % 8]);
+
+    assign chain[0][t] = 2'b10;
+    assign chain[1][t] = window_step[(t + 7) % 8];
+    assign chain[2][t] = chain_pair[t];
+    assign chain[3][t] = compose(window_step[(t + 7) % 8], chain_pair[(t + 7) % 8]);
+    assign chain[4][t] = chain_quad[t];
+    assign chain[5][t] = compose(window_step[(t + 7) % 8], chain_quad[(t + 7) % 8]);
+    assign chain[6][t] = compose(chain_pair[t], chain_quad[(t + 6) % 8]);
+    assign chain[7][t] = compose(compose(window_step[(t + 7) % 8], chain_pair[(t + 7) % 8]), chain_quad[(t + 5) % 8]);
   end
 
-  // start-state chain
-  assign position_eligible[0] = position_ready[0];
-  assign position_lane[0] = !position_first[0] && carry_string;
-  assign position_end[0] = carry_string ? position_out1[0] : position_out0[0];
-
-  for (genvar i = 1; i < 8; i++) begin : g_chain
-    assign position_eligible[i] = position_eligible[i - 1] && position_ready[i];
-    assign position_lane[i] = !position_first[i] && position_end[i - 1];
-    assign position_end[i] = position_end[i - 1] ? position_out1[i] : position_out0[i];
-  end
-
-  always_comb begin
-    for (int i = 0; i < 7; i++) begin
-      position_last[i] = position_eligible[i] && !position_eligible[i + 1];
-    end
-    position_last[7] = position_eligible[7];
-    resolved_count = 4'd0;
-    resolved_end = carry_string;
-    for (int i = 0; i < 8; i++) begin
-      resolved_count = resolved_count + {3'd0, position_eligible[i]};
-      if (position_last[i]) begin
-        resolved_end = position_end[i];
-      end
-    end
-  end
-
-  // back to tile order
   always_comb begin
     for (int t = 0; t < 8; t++) begin
-      tile_eligible[t] = position_eligible[t[2:0] - head];
-      tile_lane[t] = position_lane[t[2:0] - head];
+      logic run;
+      tile_eligible[t] = 1'b0;
+      tile_start[t] = 1'b0;
+      run = 1'b1;
+      for (int length = 0; length < 8; length++) begin
+        run = run && window_ready[(t + 8 - length) % 8];
+        if (head[(t + 8 - length) % 8]) begin
+          tile_eligible[t] = run;
+          tile_start[t] = chain[length][t][carry_string];
+        end
+      end
+      tile_lane[t] = !window_first[t] && tile_start[t];
       tile_empty[t] = tile_lane[t] ? window_zero1[t] : window_zero0[t];
+      tile_end[t] = tile_lane[t] ? window_string1[t] : window_string0[t];
       take_record[t] = take_valid && (take_chunk[2:0] == t[2:0]);
+    end
+
+    for (int t = 0; t < 8; t++) begin
+      tile_final[t] = tile_eligible[t] && (head[(t + 1) % 8] || !tile_eligible[(t + 1) % 8]);
     end
   end
 
-  assign bypass_valid = position_eligible[0];
-  assign bypass_lane = position_lane[0];
-  assign bypass_empty = position_lane[0] ? window_zero1[head] : window_zero0[head];
-  assign bypass_first = position_first[0];
-  assign bypass_last = window_last[head];
-  assign bypass_string = position_end[0];
+  // head chunk, offered to the reader in the cycle it resolves
+  logic head_string0;
+  logic head_string1;
+  logic head_zero0;
+  logic head_zero1;
+
+  always_comb begin
+    next_chunk = 4'd0;
+    bypass_valid = 1'b0;
+    bypass_first = 1'b0;
+    bypass_last = 1'b0;
+    head_string0 = 1'b0;
+    head_string1 = 1'b0;
+    head_zero0 = 1'b0;
+    head_zero1 = 1'b0;
+    for (int t = 0; t < 8; t++) begin
+      if (head[t]) begin
+        next_chunk = {window_buf[t], t[2:0]};
+        bypass_valid = window_ready[t];
+        bypass_first = window_first[t];
+        bypass_last = window_last[t];
+        head_string0 = window_string0[t];
+        head_string1 = window_string1[t];
+        head_zero0 = window_zero0[t];
+        head_zero1 = window_zero1[t];
+      end
+    end
+    bypass_lane = !bypass_first && carry_string;
+    bypass_empty = bypass_lane ? head_zero1 : head_zero0;
+    bypass_string = bypass_lane ? head_string1 : head_string0;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      next_chunk <= 4'd0;
+      head <= 8'd1;
+      window_buf <= 8'd0;
       carry_string <= 1'b0;
     end else begin
-      next_chunk <= next_chunk + resolved_count;
-      carry_string <= resolved_end;
+      if (tile_eligible != 8'd0) begin
+        head <= {tile_final[6:0], tile_final[7]};
+        carry_string <= (tile_final & tile_end) != 8'd0;
+      end
+      window_buf <= window_buf ^ tile_eligible;
     end
   end
 
@@ -227,7 +255,7 @@ module jtok_merge_resolve (
         record_empty[t] <= tile_empty[t];
         record_first[t] <= window_first[t];
         record_last[t] <= window_last[t];
-        record_string[t] <= tile_lane[t] ? window_string1[t] : window_string0[t];
+        record_string[t] <= tile_end[t];
       end
     end
   end
@@ -266,5 +294,8 @@ module jtok_merge_resolve (
     slot_free: assert property (@(posedge clk) disable iff (rst)
       !(res_valid[t] && slot_valid[{res_buf[t], 3'(t)}]));
   end
+
+  head_one_hot: assert property (@(posedge clk) disable iff (rst)
+    (head != 8'd0) && ((head & (head - 8'd1)) == 8'd0));
 
 endmodule

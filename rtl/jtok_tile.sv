@@ -355,10 +355,8 @@ module jtok_tile #(
   assign tape_wr_valid = head_valid;
   assign tape_wr_addr = head_addr;
 
-  always_comb begin
-    for (int s = 0; s < 8; s++) begin
-      tape_wr_data[32*s +: 32] = {head_word[s][19:7], 12'd0, head_word[s][6:0]};
-    end
+  for (genvar s = 0; s < 8; s++) begin : g_tape_entry
+    assign tape_wr_data[32*s +: 32] = {head_word[s][19:7], 12'd0, head_word[s][6:0]};
   end
 
   // chunk result, held until its last word is written

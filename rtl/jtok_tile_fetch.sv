@@ -51,10 +51,16 @@ module jtok_tile_fetch #(
     end
   end
 
+  logic [15:0][63:0] start_groups;
+  logic [15:0][63:0] active_groups;
+
+  assign start_groups = chunk_groups[start_buf];
+  assign active_groups = chunk_groups[active_buf];
+
   always_ff @(posedge clk) begin
     if (start && free) begin
       active_buf <= start_buf;
-      window <= chunk_groups[start_buf][1:0];
+      window <= start_groups[1:0];
       next_group <= 4'd2;
       offset <= 3'd0;
       remaining <= {start_beats, 5'd0};
@@ -67,7 +73,7 @@ module jtok_tile_fetch #(
       position <= position + 7'(LANE_BYTES);
       first <= 1'b0;
       if (offset_sum[3]) begin
-        window <= {chunk_groups[active_buf][next_group], window[127:64]};
+        window <= {active_groups[next_group], window[127:64]};
         next_group <= next_group + 4'd1;
       end
     end

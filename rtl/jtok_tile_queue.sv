@@ -90,13 +90,19 @@ module jtok_tile_queue (
     assign slot_word[i] = word;
   end
 
+  logic [3:0] slot_buf;
+
+  for (genvar i = 0; i < 4; i++) begin : g_slot_buf
+    assign slot_buf[i] = slot_addr[i][5];
+  end
+
   always_comb begin
     words = 3'd0;
     holds_buf = 2'b00;
     for (int i = 0; i < 4; i++) begin
       words = words + {2'd0, valid[i]};
       if (valid[i]) begin
-        holds_buf[slot_addr[i][5]] = 1'b1;
+        holds_buf[slot_buf[i]] = 1'b1;
       end
     end
   end

@@ -30,7 +30,7 @@ load_ff = 10
 [[timing.port]]
 name = "tape_wr_ack"
 modes = ["func"]
-input_ns = [0.0, 0.35]
+input_ns = [0.0, 0.55]
 
 [[timing.port]]
 name = "tape_wr_*"
@@ -40,18 +40,18 @@ output_ns = [0.0, 0.45]
 [[timing.port]]
 name = "feed_*"
 modes = ["func"]
-input_ns = [0.0, 0.3]
+input_ns = [0.0, 0.6]
 output_ns = [0.0, 0.4]
 
 [[timing.port]]
 name = "rst"
 modes = ["func"]
-input_ns = [0.0, 0.3]
+input_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = "tape_buf_free*"
 modes = ["func"]
-input_ns = [0.0, 0.3]
+input_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = "res_*"

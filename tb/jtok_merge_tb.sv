@@ -126,6 +126,30 @@ module jtok_merge_tb;
     total++;
   endfunction
 
+  // a chunk with a fixed depth change whose entries all sit at one relative
+  // depth, the same in both lanes
+  function automatic void add_fixed_chunk(input bit first, input bit last, input int delta, input int count,
+                                          input int relative);
+    int k;
+    k = total;
+    chunk_first[k] = first;
+    chunk_last[k] = last;
+    chunk_string[k] = 2'b00;
+    for (int lane = 0; lane < 2; lane++) begin
+      chunk_count[k][lane] = count;
+      chunk_pool[k][lane] = pool.size();
+      chunk_delta[k][lane] = delta;
+      chunk_min[k][lane] = 0;
+      for (int i = 0; i < count; i++) begin
+        pool.push_back({4'(1 + i % 8), 9'(relative), 12'd0, 7'(i)});
+      end
+    end
+    chunk_parse[k] = 14;
+    chunk_chain[k] = 1;
+    chunk_phase[k] = 0;
+    total++;
+  endfunction
+
   // a stream of the given length, entries drawn per lane
   function automatic void add_stream(input int length, input int count_low, input int count_high,
                                      input int parse_low, input int parse_high, input bit chain, input int phase,
@@ -453,6 +477,23 @@ module jtok_merge_tb;
     add_stream(4, 2, 6, 14, 14, 1, 0, -6, -2);
     add_stream(5, 4, 8, 14, 14, 1, 0, 100, 110);
     add_stream(3, 3, 8, 14, 14, 1, 0, -1, 1);
+    // depth above 255 from each of the high-byte cases alone: a carry out of
+    // the low byte, the base's own high byte, and a borrow from it
+    add_fixed_chunk(1, 0, 250, 2, 0);
+    add_fixed_chunk(0, 1, 0, 1, 10);
+    add_fixed_chunk(1, 0, 200, 1, 0);
+    add_fixed_chunk(0, 0, 100, 1, 0);
+    add_fixed_chunk(0, 1, 0, 1, 1);
+    add_fixed_chunk(1, 0, 255, 1, 0);
+    add_fixed_chunk(0, 0, 255, 1, 0);
+    add_fixed_chunk(0, 0, 10, 1, -255);
+    add_fixed_chunk(0, 1, 0, 1, -10);
+    // the same high-byte cases just short of 256
+    add_fixed_chunk(1, 0, 250, 1, 0);
+    add_fixed_chunk(0, 1, 0, 1, 5);
+    add_fixed_chunk(1, 0, 255, 1, 0);
+    add_fixed_chunk(0, 0, 255, 1, 0);
+    add_fixed_chunk(0, 1, 0, 3, -255);
     // dense chunks at full rate
     dense_first = total;
     for (int s = 0; s < 4; s++) begin

@@ -891,6 +891,25 @@ module jtok_tb;
     group_begin("edge streams, output held");
     send_case(0, case_streams - 1, 90, 50, 1'b0, 100000);
     group_end();
+    group_begin("string streams");
+    load_case("strings");
+    send_case(0, case_streams - 1, 100, 100, 1'b0, 20000);
+    group_end();
+    group_begin("string streams, output held");
+    expect_streams(0, case_streams - 1);
+    source_start(SOURCE_FILE, stream_beat[0], case_beats, 100, 100, 1'b0);
+    for (int i = 0; i < 400 && source_next <= source_last; i++) begin
+      clocks($urandom_range(150, 30));
+      ready_hold = $urandom_range(200, 40);
+    end
+    wait_sent(20000);
+    wait_drained(20000);
+    source_stop();
+    group_end();
+    group_begin("dense chunks read back");
+    load_case("backlog");
+    send_case(0, case_streams - 1, 100, 100, 1'b0, 20000);
+    group_end();
   endtask
 
   task automatic measure_case(string name, real bound);
@@ -1103,6 +1122,7 @@ module jtok_tb;
       int windows;
       longint accepted_at;
       longint dropped_at;
+      int low_cycles;
       int stream;
       stream = 90 + shift;
       windows = bist_windows;
@@ -1123,6 +1143,11 @@ module jtok_tb;
           dropped_at = cycle;
         end
       end
+      low_cycles = 0;
+      while (dropped_at != 0 && !in_ready && low_cycles < 1000) begin
+        low_cycles++;
+        @(negedge clk);
+      end
       wait_sent(2000);
       wait_drained(2000);
       source_stop();
@@ -1130,8 +1155,8 @@ module jtok_tb;
       ring_pull(head, address, value, ok);
       wait_idle_bist();
       read_status(0, BIST_STATUS, value);
-      $display("bist: first beat taken at edge %0d, in_ready low after edge %0d, status %08h",
-               accepted_at - mark + 1, dropped_at - mark, value);
+      $display("bist: first beat taken at edge %0d, in_ready low after edge %0d for %0d cycles, status %08h",
+               accepted_at - mark + 1, dropped_at - mark, low_cycles, value);
       if (accepted_at == dropped_at - 1) begin
         same_cycle_seen = 1'b1;
       end
@@ -1140,6 +1165,9 @@ module jtok_tb;
       end else if (accepted_at < dropped_at) begin
         if (value[2] != 1'b1 || bist_windows != windows) begin
           fail($sformatf("a request that met an accepted beat ran: status %08h", value));
+        end
+        if (low_cycles < 2) begin
+          fail($sformatf("a refused request held in_ready low for %0d cycles", low_cycles));
         end
       end else if (value != BIST_PASSED || bist_windows != windows + 1) begin
         fail($sformatf("a request ahead of the beat did not run: status %08h", value));

@@ -32,7 +32,7 @@ module fourstate_tb;
 
   // control outputs after both resets have ended
   task automatic check_known(string where);
-    if ($isunknown({in_ready, out_valid, ring_out_valid})) begin
+    if ($isunknown(in_ready) || $isunknown(out_valid) || $isunknown(ring_out_valid)) begin
       errors++;
       $display("unknown control output %s at %0t: in_ready=%b out_valid=%b ring_out_valid=%b",
                where, $realtime, in_ready, out_valid, ring_out_valid);
@@ -61,7 +61,15 @@ module fourstate_tb;
     in_last = 1'b1;
     in_count = 5'd9;
     in_data = {{23{8'h20}}, "]}2:\"a\"{["};
-    wait (in_ready);
+    fork
+      wait (in_ready === 1'b1);
+      #200;
+    join_any
+    disable fork;
+    if (in_ready !== 1'b1) begin
+      errors++;
+      $display("in_ready is %b 200 ns after the beat was offered", in_ready);
+    end
     @(negedge clk);
     in_valid = 1'b0;
     repeat (300) begin

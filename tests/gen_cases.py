@@ -190,6 +190,135 @@ def comma_strings(count):
     return [text.encode()]
 
 
+# string streams, built window by window with odd periods that put every
+# window kind on every tile
+STRING_ESCAPES = ['\\"', "\\\\", "\\/", "\\n", "\\t", "\\b", "\\u00e9", '\\\\\\"']
+
+
+def string_text(rng, size):
+    parts = []
+    while sum(len(part) for part in parts) < size:
+        pick = rng.random()
+        if pick < 0.35:
+            parts.append(rng.choice("abcdefghijklmnop qrstuvwxyz0123456789"))
+        elif pick < 0.6:
+            parts.append(rng.choice("{}[]:,"))
+        elif pick < 0.92:
+            parts.append(rng.choice(STRING_ESCAPES))
+        else:
+            parts.append("\\" * (2 * rng.randint(1, 5)))
+    text = "".join(parts)[:size]
+    # a cut escape must not leave a backslash in front of the next piece
+    while text.endswith("\\"):
+        text = text[:-1] + "x"
+    return text.encode()
+
+
+def windows(pieces):
+    for piece in pieces:
+        assert len(piece) == BLOCK_BYTES, len(piece)
+    return b"".join(pieces)
+
+
+# (inside a string, odd backslash run) after each full window
+def window_ends(data):
+    inside = False
+    run = 0
+    ends = []
+    for offset, byte in enumerate(data):
+        if byte == ord('"') and run % 2 == 0:
+            inside = not inside
+        run = run + 1 if byte == ord("\\") else 0
+        if offset % BLOCK_BYTES == BLOCK_BYTES - 1:
+            ends.append((inside, run % 2 == 1))
+    return ends
+
+
+# each window ends inside a string but one, which closes it on its last byte
+BOUNDARIES = [
+    (b"\\", b'"'),
+    (b"\\\\\\", b"\\n"),
+    (b"\\\\", b'","k":"'),
+    (b'\\"', b"{x"),
+    (b'"', b',"s":"'),
+    (b"\\u00", b"e9"),
+    (b":[{", b"}],"),
+]
+
+
+def boundary_string(rng):
+    count = len(BOUNDARIES) * 8 + 1
+    pieces = []
+    head = b'{"text":"'
+    for index in range(count):
+        tail = BOUNDARIES[index % len(BOUNDARIES)][0] if index < count - 1 else b'"}\n'
+        body = string_text(rng, BLOCK_BYTES - len(head) - len(tail))
+        pieces.append(head + body + tail)
+        head = BOUNDARIES[index % len(BOUNDARIES)][1]
+    data = windows(pieces)
+    for index, (inside, odd) in enumerate(window_ends(data)[:-1]):
+        tail = BOUNDARIES[index % len(BOUNDARIES)][0]
+        assert inside == (tail != b'"') and odd == (tail in (b"\\", b"\\\\\\"))
+    return data
+
+
+# windows that open a string, hold only blanks inside it and close it. A
+# blank window has no entries, and its result leaves the tile at once.
+def blank_string(rng):
+    pieces = []
+    for index in range(33):
+        if index % 3 == 0:
+            head = (b"{" if index == 0 else b"") + b'"n%d":[%d,{"a":null}],"s":"' % (index, index)
+            pieces.append(head + string_text(rng, BLOCK_BYTES - len(head)))
+        elif index % 3 == 1:
+            pieces.append(b" " * BLOCK_BYTES)
+        else:
+            tail = b'","b":true,'
+            pieces.append(string_text(rng, BLOCK_BYTES - len(tail)) + tail)
+    data = windows(pieces)
+    assert [inside for inside, _ in window_ends(data)] == [True, True, False] * 11
+    return data + b'"z":0}\n'
+
+
+# Each tile gets a dense chunk, eight chunks later a 96-byte chunk that is
+# still writing while the dense one is read back, and then a one-beat chunk.
+# The tail's quotes and commas leave both packers nearly full at its end, and
+# the one-beat chunk then ends while the tail's result is still held.
+BACKLOG_TAIL = (b'"","""",",,,",,"",",",,,"",","",,,,,""","",,,,""""",,,"",,"",,,,,",""""",'
+                b'",,,,",,",",",,",""""""')
+
+
+def dense_backlog(rng):
+    blank = b" " * BLOCK_BYTES
+    head = (b"1," * 8).ljust(BLOCK_BYTES)
+    streams = []
+    for share in (0.5, 0.55, 0.6, 0.65, 0.7):
+        for _ in range(8):
+            front = [bytes(ord('"') if rng.random() < share else ord("x") for _ in range(BLOCK_BYTES))
+                     for _ in range(2)]
+            streams.append(windows([head] + [blank] * 5 + front + [b'"' * BLOCK_BYTES] + [blank] * 7)
+                           + BACKLOG_TAIL)
+            streams.append(windows([blank] * 7) + b" " * rng.randint(0, 30) + b"1")
+    return streams
+
+
+# strings of a few hundred bytes, so chunks start and end inside them anywhere
+def medium_strings(rng):
+    streams = []
+    for _ in range(3):
+        values = []
+        while sum(len(value) for value in values) < 4000:
+            values.append(b'"' + string_text(rng, rng.randint(100, 700)) + b'"')
+        streams.append(b"[" + b",".join(values) + b"]\n")
+    # ends inside a string after an odd backslash run
+    streams.append(b'["' + string_text(rng, 300) + b"\\\\\\")
+    return streams
+
+
+def string_streams(rng):
+    return [boundary_string(rng), blank_string(rng)] + medium_strings(rng)
+
+
 def edge_gaps(rng):
     def gaps(stream, beat):
         if rng.random() < 0.08:
@@ -271,6 +400,11 @@ def main(arguments):
     edges = (backslash_streams() + count_streams(rng) + depth_streams() + dense_then_short(rng)
              + long_strings(rng) + comma_strings(250))
     report["edges"] = write_case("edges", edges, rng, edge_gaps(rng))
+
+    rng = random.Random(6)
+    report["strings"] = write_case("strings", string_streams(rng), rng)
+    rng = random.Random(7)
+    report["backlog"] = write_case("backlog", dense_backlog(rng), rng)
 
     rng = random.Random(4)
     values = []

@@ -36,8 +36,32 @@ estimate_parasitics -placement
 
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -scene $view_corner -library_name $::env(DESIGN_NAME)_$view_corner \
-  $view_dir/$::env(DESIGN_NAME)_$view_corner.lib
+set view_lib $view_dir/$::env(DESIGN_NAME)_$view_corner.lib
+write_timing_model -scene $view_corner -library_name $::env(DESIGN_NAME)_$view_corner $view_lib
+
+# Before the tree, the clock tree path arcs of the clock pins are set to 0.
+# write_timing_model takes them from the unbuffered clock nets even with
+# ideal clocks (2.4 ns on the placed tile), and the top then moves every
+# tile output's arrival back by that much.
+if {![info exists ::clock_tree_built]} {
+  set lib_file [open $view_lib r]
+  set lines [split [read $lib_file] "\n"]
+  close $lib_file
+  set tree_arc 0
+  set lib_file [open $view_lib w]
+  foreach line $lines {
+    if {[string match "*timing_type : *_clock_tree_path;*" $line]} {
+      set tree_arc 1
+    } elseif {$line eq "      \}"} {
+      set tree_arc 0
+    }
+    if {$tree_arc} {
+      regsub {values\("[^"]*"\)} $line {values("0.00000")} line
+    }
+    puts $lib_file $line
+  }
+  close $lib_file
+}
 
 if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$::env(DESIGN_NAME).lef

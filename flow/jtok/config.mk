@@ -37,7 +37,6 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 export CLOCKGATE_MIN_FLOPS = 4
 
 # floorplan
-export PRE_FLOORPLAN_TCL = $(JTOK_ROOT)/flow/common/scan_connect.tcl
 # Width: two columns of tile (81.995), port channel (6) and SRAM (33.25)
 # beside a 30 um spine, 272.49 in all, rounded up to 5,047 sites. Height: the
 # south band (55), four tile rows (61.238) with three channels of 8.1, and
@@ -46,6 +45,7 @@ export PRE_FLOORPLAN_TCL = $(JTOK_ROOT)/flow/common/scan_connect.tcl
 # aspect 1.20.
 export DIE_AREA = 0 0 274.698 328.86
 export CORE_AREA = 1.08 1.08 273.618 327.78
+export PRE_FLOORPLAN_TCL = $(JTOK_ROOT)/flow/common/scan_connect.tcl
 export JTOK_BAND_HEIGHT = 55
 export JTOK_ROW_CHANNEL = 8.1
 export JTOK_PORT_CHANNEL = 6

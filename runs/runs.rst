@@ -1,0 +1,73 @@
+Runs
+====
+
+One row per run that decided something. Slack figures are at the slow corner
+(SS, 0.63 V, 100 C) with 5% derates and 30 ps setup uncertainty; placement
+runs use ideal clocks and estimated wire parasitics, so hold, overflow and DRC
+do not exist yet at that stage. Area is the standard-cell area at placement,
+macros left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 10 9 9 8 8 6 12 16
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - tile-p1
+     - tile
+     - placement
+     - -9,476
+     - -633.2
+     - n/a
+     - n/a
+     - n/a
+     - 2,480
+     - :doc:`tile_place`
+   * - tile-p2
+     - tile
+     - placement
+     - 0 (+24)
+     - 0
+     - +2.5 (fast, ideal)
+     - n/a
+     - n/a
+     - 2,480
+     - :doc:`tile_place`
+   * - tile-p3
+     - tile
+     - placement
+     - -16
+     - -0.178
+     - n/a
+     - n/a
+     - n/a
+     - 2,839
+     - :doc:`tile_place`
+   * - top-p1
+     - top
+     - placement
+     - -508
+     - -154.8
+     - n/a
+     - n/a
+     - n/a
+     - 69,014 (with macros)
+     - :doc:`top_place`
+   * - bench-w1
+     - top
+     - RTL bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`workload_rate`
