@@ -27,9 +27,13 @@ set_load 10 [all_outputs]
 set core [at_mean_arrival clk]
 # The feed bus crosses the whole spine; 557 ps were seen at tile 6 in the
 # placed top, so the budget is 600 ps.
-set spine_inputs [get_ports -filter "direction == input" {rst feed_* tape_buf_free*}]
+set spine_inputs [get_ports -filter "direction == input" {rst feed_*}]
 set_input_delay {*}$core -max 600 $spine_inputs
 set_input_delay {*}$core -min 0 $spine_inputs
+
+# buffer-free flags come from the wrapper beside the tile
+set_input_delay {*}$core -max 300 [get_ports tape_buf_free*]
+set_input_delay {*}$core -min 0 [get_ports tape_buf_free*]
 set_input_delay {*}$core -max 550 [get_ports tape_wr_ack]
 set_input_delay {*}$core -min 0 [get_ports tape_wr_ack]
 set spine_outputs [get_ports {res_* feed_credit tape_claim*}]

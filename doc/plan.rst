@@ -357,6 +357,23 @@ workload's power, shared as 2.1% for the top's grid and 0.3% inside a tile.
 Each SRAM counts as 4 mW at full access (an estimate; the macro has only a
 typical view).
 
+Size
+----
+
+``LANE_BYTES`` is 6. The first synthesis of the tile (Yosys with the flow's
+script, LVT and RVT, scan flops, buffers and ties included) gave 15,180
+cells at 4 and 18,146 at 6; 6 is the setting nearest the planned 24,000
+cells, and it gives the tiles 48 bytes per cycle against the input's 32, the
+slack that kept the full-rate workload at 32.000 bytes per cycle. The tile is
+therefore planned at 18,000 cells, about 82 x 61 um at 60% utilization.
+
+The top's own logic synthesizes to about 40,000 cells, against 16,000
+planned. Most of it is the merge unit: sixteen result slots, a 48-entry
+realigner queue sized to cover its five-cycle credit loop at eight entries a
+cycle, and the output and skid registers. The top is planned at 40,000 cells;
+the outline is 274.7 x 328.9 um (aspect 1.20), with four tile rows of 61.2 um,
+channels of about 8.1 um, a 55 um south band and a 30 um spine.
+
 Tile port budgets
 -----------------
 
@@ -364,9 +381,10 @@ Tile port delays are derived from the top's paths at the slow corner and
 checked against the placed top (run top-p2). Feed and control inputs leave
 registers of the dealer in the south band and cross the spine to the farthest
 tile: the feed bus arrived at tile 6 after 557 ps, so the tile's input delay
-for ``feed_*``, ``rst`` and ``tape_buf_free`` is 600 ps, leaving 370 ps inside
-the tile after the 30 ps uncertainty, enough for a pin-to-register path and
-the root clock gate's enable. ``tape_wr_ack`` is decoded in the wrapper from
+for ``feed_*`` and ``rst`` is 600 ps, leaving 370 ps inside the tile after the
+30 ps uncertainty, enough for a pin-to-register path and the root clock gate's
+enable. ``tape_buf_free`` leaves a flag register in the wrapper beside the
+tile and feeds the tile's start decision, so its input delay is 300 ps. ``tape_wr_ack`` is decoded in the wrapper from
 the merge's registered read enable and arrived after 500 ps: input delay
 550 ps. Tile outputs go to a top register in the spine (``res_*``,
 ``feed_credit``, ``tape_claim*``) with output delay 400 ps; ``tape_wr_*`` go

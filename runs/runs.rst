@@ -51,6 +51,16 @@ macros left out.
      - n/a
      - 2,839
      - :doc:`tile_place`
+   * - tile-p4
+     - tile
+     - placement
+     - -7.9
+     - -0.008
+     - n/a
+     - n/a
+     - n/a
+     - 2,820
+     - :doc:`tile_place`
    * - top-p1
      - top
      - placement
@@ -60,6 +70,26 @@ macros left out.
      - n/a
      - n/a
      - 69,014 (with macros)
+     - :doc:`top_place`
+   * - top-p2
+     - top
+     - placement
+     - -0.8
+     - -0.006
+     - +17.4 (ideal)
+     - 0.194 (placer)
+     - n/a
+     - 5,530
+     - :doc:`top_place`
+   * - top-p3
+     - top
+     - placement
+     - 0 (+21.9)
+     - 0
+     - +17.5 (ideal)
+     - n/a
+     - n/a
+     - n/a
      - :doc:`top_place`
    * - bench-w1
      - top
@@ -71,3 +101,7 @@ macros left out.
      - n/a
      - n/a
      - :doc:`workload_rate`
+
+Runs are named in the records; ``bench-w1`` is in :doc:`workload_rate` and the
+mutation runs in :doc:`mutants`. tile-p4 and top-p3 ran on the RTL of commit
+206997a; tile-p4 with the tile SDC of the commit that records it.

@@ -51,7 +51,7 @@ input_ns = [0.0, 0.6]
 [[timing.port]]
 name = "tape_buf_free*"
 modes = ["func"]
-input_ns = [0.0, 0.6]
+input_ns = [0.0, 0.3]
 
 [[timing.port]]
 name = "res_*"
