@@ -66,7 +66,12 @@ early-top: flow-ci-top-synth
 
 flow-checks: early-tile early-top
 
+# The flow's own make must run without a jobserver, so the two groups run
+# side by side from the shell rather than under make -j.
 test: model-test fourstate latency
-	$(MAKE) -j 2 signoff-quick flow-checks
+	$(MAKE) signoff-quick & quick=$$!; \
+	$(MAKE) flow-checks; flow=$$?; \
+	wait $$quick; signoff=$$?; \
+	test $$flow -eq 0 && test $$signoff -eq 0
 
 ci: test
