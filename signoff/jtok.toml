@@ -30,3 +30,109 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
+
+# scan ports: chains on ring_clk take half the ring period, the others the
+# budget of the stream ports' registers
+
+[[timing.port]]
+name = "scan_in[4]"
+modes = ["func"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "scan_out[4]"
+modes = ["func"]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "scan_in[9]"
+modes = ["func"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "scan_out[9]"
+modes = ["func"]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "scan_in[14]"
+modes = ["func"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "scan_out[14]"
+modes = ["func"]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "scan_in[19]"
+modes = ["func"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "scan_out[19]"
+modes = ["func"]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "scan_in[24]"
+modes = ["func"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "scan_out[24]"
+modes = ["func"]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "scan_in[29]"
+modes = ["func"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "scan_out[29]"
+modes = ["func"]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "scan_in[34]"
+modes = ["func"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "scan_out[34]"
+modes = ["func"]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "scan_in[39]"
+modes = ["func"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "scan_out[39]"
+modes = ["func"]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "scan_in[44]"
+modes = ["func"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "scan_out[44]"
+modes = ["func"]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# shift mode: every port at half the 10 ns shift period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]

@@ -44,4 +44,20 @@ export MAX_ROUTING_LAYER = M6
 export PDN_TCL = $(JTOK_ROOT)/flow/jtok_tile/pdn.tcl
 
 # placement
+# Chains are stitched by location once global placement has placed the flops,
+# ahead of the resizer, so that it buffers the long scan wires too.
 export PLACE_DENSITY = 0.66
+export PRE_RESIZE_TCL = $(JTOK_ROOT)/flow/common/scan_stitch.tcl
+
+# clock tree and repair
+# The flow unsets SDC_FILE before the tree, so the hook after it reads the
+# SDC from a variable of its own.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(JTOK_ROOT)/flow/common/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(JTOK_ROOT)/flow/common/post_cts.tcl
+export JTOK_FLOW_SDC = $(JTOK_ROOT)/constraints/jtok_tile_func.sdc
+export HOLD_SLACK_MARGIN = 10
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(JTOK_ROOT)/flow/common/final_report.tcl

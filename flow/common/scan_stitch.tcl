@@ -1,0 +1,157 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set max_chain 1200
+
+# Clock root of a net, through clock gates and buffers
+proc clock_root {net} {
+  global root_of
+  set start $net
+  while {![info exists root_of($net)]} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+      set root_of($net) [[lindex $bterms 0] getName]
+      break
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        break
+      }
+    }
+    if {$driver eq "NULL"} {
+      error "clock net [$net getName] has no driver"
+    }
+    set inst [$driver getInst]
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs $iterm
+      }
+    }
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set inputs [list [$inst findITerm CLK]]
+    }
+    if {[llength $inputs] != 1} {
+      error "clock of net [$net getName] passes [$inst getName], which is neither a clock gate nor a buffer"
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  set root_of($start) $root_of($net)
+  return $root_of($net)
+}
+
+# scan flops by clock domain
+set domains {clk ring_clk}
+foreach domain $domains {
+  set flops($domain) {}
+}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set domain [clock_root [[$inst findITerm CLK] getNet]]
+  if {$domain ni $domains} {
+    error "[$inst getName] is clocked from $domain"
+  }
+  set box [$inst getBBox]
+  lappend flops($domain) [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# serpentine order
+# Bands of height sqrt(3 A / n) balance the runs along each band against the
+# steps between flops across it, which average a third of the band.
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+proc serpentine {entries core row_height} {
+  set area [expr {double([$core dx]) * [$core dy]}]
+  set band [expr {sqrt(3.0 * $area / max(1, [llength $entries]))}]
+  set band [expr {max(1, round($band / $row_height)) * $row_height}]
+  set keyed {}
+  foreach entry $entries {
+    lassign $entry inst x y
+    set index [expr {int(($y - [$core yMin]) / $band)}]
+    set key [expr {$index % 2 ? -$x : $x}]
+    lappend keyed [list $index $key $inst $x $y]
+  }
+  return [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+}
+
+# chains 0 to 3 split the clk flops evenly, chain 4 takes the ring_clk flops
+set ordered [serpentine $flops(clk) $core $row_height]
+set count [llength $ordered]
+for {set chain 0} {$chain < 4} {incr chain} {
+  set first [expr {$count * $chain / 4}]
+  set last [expr {$count * ($chain + 1) / 4 - 1}]
+  set members($chain) [lrange $ordered $first $last]
+  set domain_of($chain) clk
+}
+set members(4) [serpentine $flops(ring_clk) $core $row_height]
+set domain_of(4) ring_clk
+
+# The last flop drives scan_out, so it must be neither a synchronizer's
+# first stage, whose output would leave the tile before it settles, nor a
+# flop whose output is already a port.
+proc may_end {inst} {
+  if {[string match *_sync.stage1* [$inst getName]]} {
+    return 0
+  }
+  set net [[$inst findITerm QN] getNet]
+  return [expr {$net eq "NULL" || ![llength [$net getBTerms]]}]
+}
+
+for {set chain 0} {$chain < 5} {incr chain} {
+  set list $members($chain)
+  if {[llength $list] == 0 || [llength $list] > $max_chain} {
+    error "scan chain $chain has [llength $list] flops, 1 to $max_chain allowed"
+  }
+
+  set end [expr {[llength $list] - 1}]
+  while {$end >= 0 && ![may_end [lindex $list $end 2]]} {
+    incr end -1
+  }
+  if {$end < 0} {
+    error "scan chain $chain has no flop that may end it"
+  }
+  set list [concat [lreplace $list $end $end] [list [lindex $list $end]]]
+
+  # stitch
+  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0.0
+  set last_x {}
+  foreach entry $list {
+    lassign $entry index key inst x y
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set qn [$inst findITerm QN]
+    set previous [$qn getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+      $qn connect $previous
+    }
+    if {$last_x ne ""} {
+      set length [expr {$length + abs($x - $last_x) + abs($y - $last_y)}]
+    }
+    set last_x $x
+    set last_y $y
+  }
+
+  # The port was tied low until now. Its tie cell and net go, and the port
+  # moves to the last flop's output net.
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set tied [$port getNet]
+  foreach iterm [$tied getITerms] {
+    set tie [$iterm getInst]
+    if {![string match TIE* [[$tie getMaster] getName]]} {
+      error "scan_out\[$chain\] is driven by [$tie getName], not a tie cell"
+    }
+    odb::dbInst_destroy $tie
+  }
+  $port disconnect
+  odb::dbNet_destroy $tied
+  $port connect $previous
+
+  puts [format "scan chain %d: %d flops on %s, last %s, %.0f um between flops" \
+    $chain [llength $list] $domain_of($chain) [[lindex $list end 2] getName] [expr {$length / $dbu}]]
+}
