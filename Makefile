@@ -8,7 +8,7 @@ THREADS ?= 8
 -include flow/flow.mk
 -include tests/bench.mk
 
-.PHONY: help test ci model-test cases signoff-quick early-tile early-top flow-checks latency fourstate
+.PHONY: help test ci model-test cases signoff-quick early-tile early-top flow-checks latency fourstate gating-tile gating-top
 
 help:
 	@echo "make test          checks that CI runs (model, bench, mutants, tile placement, early sign-off, floorplan)"
@@ -64,7 +64,13 @@ early-tile: flow-ci-tile
 early-top: flow-ci-top-synth
 	$(SIGNOFF) run signoff/jtok.toml --early $(TOP_SYNTH_V) -j 4 --out build/signoff/early_top
 
-flow-checks: early-tile early-top
+gating-tile: flow-ci-tile
+	PLACED_ODB=$(TILE_PLACED_ODB) openroad -no_init -exit -threads 1 flow/check_gating.tcl
+
+gating-top:
+	PLACED_ODB=$(call flow_results,jtok,base)/3_place.odb openroad -no_init -exit -threads 1 flow/check_gating.tcl
+
+flow-checks: early-tile early-top gating-tile
 
 # The flow's own make must run without a jobserver, so the two groups run
 # side by side from the shell rather than under make -j.

@@ -35,3 +35,6 @@ The bad inputs were made in scratch folders and are not kept.
    * - ``tests/gen_cases.py``, string case
      - a window body that leaks a quote or backslash
      - the generator stops with an error
+   * - ``flow/check_gating.tcl``
+     - the placed top (top-p3) with 30 clock gates bypassed, their flops joined to the gates' clock inputs
+     - ``clock_gated_flops 5424 of 6050 (89.7%)``, ``FAIL`` and exit 1

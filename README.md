@@ -36,7 +36,7 @@ so every layout, power and IR target below is still open.
 | Channels between tiles | at most 10 um | 8.07 to 8.27 um | top-p3 |
 | Tile utilization at start | 60% | 60.2% | tile-p4 |
 | SLVT share of cells | at most 35% | 0% (LVT and RVT only) | tile-p4, top-p3 |
-| Flops behind clock gates | at least 90% | not measured | |
+| Flops behind clock gates | at least 90% | tile 99.3%, top's own flops 90.3%, about 98% over the block, at placement (`flow/check_gating.tcl`) | CI tile, top-p3 |
 | Static IR drop | 2.1% top, 0.3% tile | not run | |
 | Idle and quarter-load power | at most 15% and 40% of full load | not run | |
 | Mutants caught (sign-off bars 85% and 70%) | pass | PASS (survivors listed in runs/mutants.rst) | signoff run ci_top, 206997a |
