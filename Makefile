@@ -56,7 +56,7 @@ fourstate:
 # The bench and mutants run beside the flow checks; each has its own folder.
 
 signoff-quick:
-	$(SIGNOFF) run signoff/jtok.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_top
+	$(SIGNOFF) run signoff/jtok.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_top
 
 early-tile: flow-ci-tile
 	$(SIGNOFF) run signoff/jtok_tile.toml --early $(TILE_PLACED_ODB) -j 4 --out build/signoff/early_tile

@@ -40,6 +40,7 @@ so every layout, power and IR target below is still open.
 | Static IR drop | 2.1% top, 0.3% tile | not run | |
 | Idle and quarter-load power | at most 15% and 40% of full load | not run | |
 | Mutants caught (sign-off bars 85% and 70%) | pass | PASS (survivors listed in runs/mutants.rst) | signoff run ci_top, 206997a |
+| RTL coverage (bars 90% of lines and branches) | pass | lines 99.2%, branches 98.9% | signoff run cov1, cab134a |
 | Sign-off at both levels | SIGNOFF PASS | not run | |
 
 Planned sizes. The plan estimated 24,000 cells for a tile and 16,000 for the
@@ -59,7 +60,7 @@ below.
 
 Open: clock trees, routing, GDS and views for hand-off; scan stitching and the
 scan shift simulation; the whole sign-off run at both levels; power, IR and
-clock-gating figures; flat timing; coverage; RTL freeze. The project's own
+clock-gating figures; flat timing; RTL freeze. The project's own
 open items are listed in signoff/pending. The top's placement is crowded in
 the spine (runs/top_place.rst), which is the main risk for routing.
 
@@ -78,7 +79,7 @@ The test command, which CI runs:
 
 It runs the reference model's unit tests, the four-state reset check, the
 merge latency bench, `signoff run signoff/jtok.toml --only
-lock,design,bench,mutants`, the tile's flow through global placement with its
+lock,design,bench,coverage,mutants`, the tile's flow through global placement with its
 floorplan and power grid checks, the top's synthesis, and `signoff run --early`
 on the placed tile and on the top's netlist.
 
