@@ -91,6 +91,26 @@ macros left out.
      - n/a
      - n/a
      - :doc:`top_place`
+   * - top-g1 to top-g5
+     - top
+     - global placement (failed)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`top_route`
+   * - top-r1
+     - top
+     - global route
+     - -70.9
+     - -2.179
+     - -90.5 (fast)
+     - 0
+     - n/a
+     - 6,151 (after the tree)
+     - :doc:`top_route`
    * - bench-w1
      - top
      - RTL bench
@@ -104,4 +124,5 @@ macros left out.
 
 Runs are named in the records; ``bench-w1`` is in :doc:`workload_rate` and the
 mutation runs in :doc:`mutants`. tile-p4 and top-p3 ran on the RTL of commit
-206997a; tile-p4 with the tile SDC of the commit that records it.
+206997a; tile-p4 with the tile SDC of the commit that records it. top-r1 is
+top-p3's placement taken on through the clock tree, so it shares that RTL.

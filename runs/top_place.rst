@@ -67,6 +67,7 @@ passes all its items.
 Open. Global placement did not converge on routability: the lowest
 congestion figure was 1.387 with 0.194 overflow, the cells inflated by 45%,
 and the picture shows the top's logic packed into the spine and the middle
-of the south band while the band's sides stay empty. The splitter and merge
-should be guided west and east of the stream pins before routing. Clock
-trees, routing, and the tile views from a routed tile are not done.
+of the south band while the band's sides stay empty. Fences for the merge and
+splitter were then tried and failed (see :doc:`top_route`), while top-p3's
+own placement routed globally with no overflow. Clock trees at the tiles,
+detailed routing, and tile views from a routed tile are not done.

@@ -3,10 +3,15 @@
 set ::clock_tree_built 1
 source $::env(JTOK_FLOW_SDC)
 
-# scan_en stays held at 0, so the chains get no hold repair here. With it
-# free, hold repair on the chains reached the resizer's buffer limit
-# (RSZ-0060) on this tile, and shift-mode hold is left to sign-off.
+# The SI hold checks stay timed with scan_en held at 0, so the chains get
+# hold repair from the functional SDC.
 estimate_parasitics -placement
-repair_timing_helper
+
+# With the tree's skew on this tile, hold repair can stop at the resizer's
+# buffer limit (RSZ-0060). The flow then goes on with the buffers inserted
+# so far, and the misses that remain are read at sign-off.
+if {[catch {repair_timing_helper} message]} {
+  puts "post_cts: repair_timing stopped: $message"
+}
 detailed_placement
 check_placement -verbose

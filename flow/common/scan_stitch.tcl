@@ -55,30 +55,59 @@ foreach inst [$block getInsts] {
     error "[$inst getName] is clocked from $domain"
   }
   set box [$inst getBBox]
-  lappend flops($domain) [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lappend flops($domain) [list $inst $x $y [[$inst findITerm CLK] getNet]]
 }
 
 # serpentine order
 # Bands of height sqrt(3 A / n) balance the runs along each band against the
 # steps between flops across it, which average a third of the band.
-set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-proc serpentine {entries core row_height} {
-  set area [expr {double([$core dx]) * [$core dy]}]
-  set band [expr {sqrt(3.0 * $area / max(1, [llength $entries]))}]
+proc serpentine {entries row_height} {
+  set xs [lmap entry $entries {lindex $entry 1}]
+  set ys [lmap entry $entries {lindex $entry 2}]
+  set bottom [tcl::mathfunc::min {*}$ys]
+  set width [expr {max($row_height, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
+  set height [expr {max($row_height, [tcl::mathfunc::max {*}$ys] - $bottom)}]
+  set band [expr {sqrt(3.0 * $width * $height / [llength $entries])}]
   set band [expr {max(1, round($band / $row_height)) * $row_height}]
   set keyed {}
   foreach entry $entries {
     lassign $entry inst x y
-    set index [expr {int(($y - [$core yMin]) / $band)}]
+    set index [expr {int(($y - $bottom) / $band)}]
     set key [expr {$index % 2 ? -$x : $x}]
     lappend keyed [list $index $key $inst $x $y]
   }
   return [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
 }
 
+# Flops are grouped by the clock net at their pins, that is by clock gate,
+# because the tree's branches differ in latency by more than a flop's
+# clock-to-output and each step between branches needs hold buffers. The
+# groups follow a serpentine through their centres, and the flops of each
+# group one through the group.
+proc gate_order {entries row_height} {
+  set groups [dict create]
+  foreach entry $entries {
+    lassign $entry inst x y net
+    dict lappend groups $net [list $inst $x $y]
+  }
+  set centres {}
+  dict for {net members} $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
+    lappend centres [list $net $x $y]
+  }
+  set ordered {}
+  foreach centre [serpentine $centres $row_height] {
+    lappend ordered {*}[serpentine [dict get $groups [lindex $centre 2]] $row_height]
+  }
+  return $ordered
+}
+
 # chains 0 to 3 split the clk flops evenly, chain 4 takes the ring_clk flops
-set ordered [serpentine $flops(clk) $core $row_height]
+set ordered [gate_order $flops(clk) $row_height]
 set count [llength $ordered]
 for {set chain 0} {$chain < 4} {incr chain} {
   set first [expr {$count * $chain / 4}]
@@ -86,7 +115,7 @@ for {set chain 0} {$chain < 4} {incr chain} {
   set members($chain) [lrange $ordered $first $last]
   set domain_of($chain) clk
 }
-set members(4) [serpentine $flops(ring_clk) $core $row_height]
+set members(4) [gate_order $flops(ring_clk) $row_height]
 set domain_of(4) ring_clk
 
 # The last flop drives scan_out, so it must be neither a synchronizer's

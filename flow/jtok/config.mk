@@ -61,11 +61,7 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 0.54
 
 # placement
-# The splitter and the merge are fenced into the south band during global
-# placement only.
 export PLACE_DENSITY = 0.60
-export PRE_GLOBAL_PLACE_TCL = $(JTOK_ROOT)/flow/jtok/guides.tcl
-export POST_GLOBAL_PLACE_TCL = $(JTOK_ROOT)/flow/jtok/guides_release.tcl
 
 # clock tree and repair
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
@@ -76,5 +72,4 @@ export JTOK_FLOW_SDC = $(JTOK_ROOT)/constraints/jtok_func.sdc
 export HOLD_SLACK_MARGIN = 10
 
 # global route
-# Congestion is let through so that its map and the timing can be read.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+export POST_GLOBAL_ROUTE_TCL = $(JTOK_ROOT)/flow/jtok/grt_report.tcl

@@ -58,6 +58,13 @@ four-state reset check, the merge latency bench, the constraints of both
 levels by mode, the flows of both levels through placement, and the CI checks
 below.
 
+A first pass beyond placement was made at both levels (runs/tile_route.rst,
+runs/top_route.rst): the tile's clock tree, scan stitching and global route
+finished, but setup misses by 355 ps at its root clock gate and detailed
+routing was stopped with 1,698 violations; the top routes globally with no
+overflow at -70.9 ps setup and -90.5 ps hold, and two tile clock pins have
+no access point for the detailed router.
+
 Open: clock trees, routing, GDS and views for hand-off; scan stitching and the
 scan shift simulation; the whole sign-off run at both levels; power, IR and
 clock-gating figures; flat timing; RTL freeze. The project's own
