@@ -61,6 +61,16 @@ macros left out.
      - n/a
      - 2,820
      - :doc:`tile_place`
+   * - tile-r3
+     - tile
+     - detailed route (stopped)
+     - -354.8
+     - -1.127
+     - +10.0 (fast)
+     - 0
+     - 1,698 (router)
+     - 3,185
+     - :doc:`tile_route`
    * - top-p1
      - top
      - placement
