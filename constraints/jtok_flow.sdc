@@ -10,3 +10,9 @@ source $::env(JTOK_ROOT)/constraints/jtok_func.sdc
 unset_case_analysis [get_ports scan_en]
 set_input_delay 0 -clock clk [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
+
+# The placement repair left the BIST select (about 2,600 loads at the ten
+# SRAMs' write muxes) on BUFx3 and BUFx5 stages of 45 to 76 loads, 950 ps
+# in all at the slow corner (top-f2). A fanout limit for the flow alone
+# makes repair_design build a proper tree.
+set_max_fanout 24 [current_design]

@@ -27,7 +27,7 @@ module jtok_merge_output (
   logic [3:0]   taken_errors;
   logic [3:0]   word_ends;
   logic [3:0]   word_errors;
-  logic         load;
+  logic         fill;
   logic         keep;
   logic         out_clock;
   logic         skid_clock;
@@ -47,12 +47,15 @@ module jtok_merge_output (
     end
   end
 
-  assign load = free && (skid_valid || emit);
-  assign keep = emit && out_valid && !out_ready;
+  // Both gates open from registers and the merge's own logic. The tree
+  // clocks a gate ahead of its registers, so out_ready, with the port's
+  // input budget, selects the data at the registers instead.
+  assign fill = skid_valid || emit;
+  assign keep = emit && out_valid;
 
   jtok_clock_gate u_gate_out (
     .clk     (clk),
-    .enable  (load || rst),
+    .enable  (fill || rst),
     .scan_en (scan_en),
     .gclk    (out_clock)
   );
@@ -65,7 +68,9 @@ module jtok_merge_output (
   );
 
   always_ff @(posedge out_clock) begin
-    out_data <= skid_valid ? skid_data : emit_word;
+    if (free) begin
+      out_data <= skid_valid ? skid_data : emit_word;
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -60,7 +60,9 @@ export PRE_CTS_TCL = $(JTOK_ROOT)/flow/common/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(JTOK_ROOT)/flow/common/post_cts.tcl
 export JTOK_FLOW_SDC = $(JTOK_ROOT)/constraints/jtok_tile_flow.sdc
-export HOLD_SLACK_MARGIN = 10
+# Sign-off read hold 14 ps below the flow at one endpoint (tile-f5), so
+# the tile repairs hold to 20 ps.
+export HOLD_SLACK_MARGIN = 20
 # Detailed routing cost the tile 9 ps of setup against global routing
 # (tile-f3), so repair aims 20 ps above zero.
 export SETUP_SLACK_MARGIN = 20
