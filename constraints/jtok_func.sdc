@@ -86,3 +86,16 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to $to_ring
 set_false_path -hold -from [get_clocks clk] -to $to_ring
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to $to_core
 set_false_path -hold -from [get_clocks ring_clk] -to $to_core
+
+# BIST select
+# bist_active changes only where a BIST run starts or ends, and in the cycle
+# after each change neither the controller nor the functional side accesses
+# an SRAM (assertions in jtok_stage_wrap and jtok_tape_wrap). Its paths to
+# the SRAM pins and the SRAM clock gates through the wrappers' muxes
+# therefore get two cycles.
+set bist_select [get_cells u_mbist.bist_active*]
+set sram_pins [get_pins {u_stage*.u_ram/ce_in u_stage*.u_ram/we_in u_stage*.u_ram/addr_in* u_stage*.u_ram/wd_in*
+  u_tape*.u_ram/ce_in u_tape*.u_ram/we_in u_tape*.u_ram/addr_in* u_tape*.u_ram/wd_in*
+  u_stage*.u_ram_gate.u_icg/ENA u_tape*.u_ram_gate.u_icg/ENA}]
+set_multicycle_path 2 -setup -from $bist_select -to $sram_pins
+set_multicycle_path 1 -hold -from $bist_select -to $sram_pins

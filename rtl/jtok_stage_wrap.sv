@@ -51,6 +51,25 @@ module jtok_stage_wrap (
 
   assign rd_data = ram_out;
 
+  // assertions wait for the first reset, since the state before it is arbitrary
+  logic armed = 1'b0;
+  logic bist_active_last;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      armed <= 1'b1;
+    end
+    bist_active_last <= bist_active;
+  end
+
+  // The SDC gives the select's paths to the SRAM two cycles, so the cycle
+  // after it changes must bring no access from either side.
+  always_ff @(posedge clk) begin
+    if (armed && !rst && (bist_active != bist_active_last)) begin
+      assert (!bist_ce && !wr_en && !rd_en);
+    end
+  end
+
   // comparator
   jtok_bist_compare u_compare (
     .clk         (clk),

@@ -118,11 +118,13 @@ module jtok_tape_wrap (
 
   // assertions wait for the first reset, since the state before it is arbitrary
   logic armed = 1'b0;
+  logic bist_active_last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       armed <= 1'b1;
     end
+    bist_active_last <= bist_active;
   end
 
   // protocol checks
@@ -135,6 +137,14 @@ module jtok_tape_wrap (
     end
     if (armed && !rst && release_en) begin
       assert (!buf_free[release_buf]);
+    end
+  end
+
+  // The SDC gives the select's paths to the SRAM two cycles, so the cycle
+  // after it changes must bring no access from either side.
+  always_ff @(posedge clk) begin
+    if (armed && !rst && (bist_active != bist_active_last)) begin
+      assert (!bist_ce && !rd_en && !tile_wr_valid);
     end
   end
 

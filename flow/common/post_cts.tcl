@@ -1,3 +1,7 @@
+if {[info exists ::env(JTOK_SRAM_CLOCK_STAGES)]} {
+  source $::env(JTOK_ROOT)/flow/jtok/sram_clock.tcl
+}
+
 # Port budgets count from the mean clock arrival at the registers, which
 # exists only now, so the SDC is read again before timing is repaired.
 set ::clock_tree_built 1

@@ -76,6 +76,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(JTOK_ROOT)/flow/common/post_cts.tcl
 export JTOK_FLOW_SDC = $(JTOK_ROOT)/constraints/jtok_flow.sdc
 export HOLD_SLACK_MARGIN = 10
+# SRAM clock gates move up their delay chains by six buffers, which clocks
+# the SRAMs about 86 ps earlier at the fast corner and 146 ps at the slow
+# one (flow/jtok/sram_clock.tcl). Global routing found hold misses of up to
+# 77 ps at their write data and setup slack of 530 ps or more (top-f3).
+export JTOK_SRAM_CLOCK_STAGES = 6
 
 # global route
 # The placed top cleared the port channels' overflow only in the router's
@@ -86,4 +91,4 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_ste
 # margin on placement parasitics, so the top goes on without it and its
 # remaining misses are read at sign-off.
 export SKIP_INCREMENTAL_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL = $(JTOK_ROOT)/flow/jtok/grt_report.tcl
+export POST_GLOBAL_ROUTE_TCL = $(JTOK_ROOT)/flow/jtok/grt_repair.tcl
