@@ -8,6 +8,7 @@ THREADS ?= 8
 -include flow/flow.mk
 -include tests/bench.mk
 -include tests/scan.mk
+-include tests/fourstate_final.mk
 -include flow/flat.mk
 -include flow/power.mk
 
@@ -19,6 +20,7 @@ help:
 	@echo "make cases         regenerate tests/cases from the reference model"
 	@echo "make latency       merge latency unit bench"
 	@echo "make fourstate     four-state reset check of the RTL (Icarus)"
+	@echo "make fourstate-final  the same check on the final netlists of both levels"
 	@echo "make tile-place    tile flow through global placement"
 	@echo "make top-place     top flow through global placement"
 	@echo "make handoff       every level to GDS, with netlists, SPEF, LEF, Liberty and SDC in build/handoff"
@@ -93,7 +95,7 @@ ci: test
 # finds it. Each own check runs even when an earlier one failed, and the
 # target fails if any did.
 SIGNOFF_JOBS ?= 8
-OWN_CHECKS := scan-shift-tile scan-shift-top flat-timing power-ratios vt-share gating-final ir-picture
+OWN_CHECKS := scan-shift-tile scan-shift-top fourstate-final flat-timing power-ratios vt-share gating-final ir-picture
 
 .PHONY: signoff signoff-tile signoff-top own-checks gating-final
 signoff: handoff

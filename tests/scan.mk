@@ -11,7 +11,7 @@ FLOW_HOME ?= /opt/orfs/flow
 # The clock gates have no function in the Liberty, so yosys leaves them out
 # and the ICG model comes from tb/cells.
 SCAN_LIBERTY = $(wildcard $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/*_,$(addsuffix _TT_*.lib*,LVT RVT SLVT)))
-SCAN_CELLS = $(SCAN_DIR)/cells/cells.v tb/cells/ICGx1_ASAP7_75t_R.v
+SCAN_CELLS = $(SCAN_DIR)/cells/cells.v tb/cells/ICGx1_ASAP7_75t_R.v tb/cells/ICGx4_ASAP7_75t_R.v
 
 SCAN_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -j $(SCAN_THREADS) \
   -Wno-fatal -Wno-lint -Wno-style --top-module scan_tb -o scan_sim
