@@ -53,12 +53,16 @@ flow_from.route := route finish
 flow_from.finish := finish
 
 # flow-LEVEL-STAGE runs every stage up to STAGE that is out of date, and
-# flow-LEVEL-redo-STAGE first drops STAGE and every stage after it.
+# flow-LEVEL-redo-STAGE first drops STAGE and every stage after it. A stage
+# is out of date when the content of its inputs has changed
+# (flow/stage_stamps.sh), not their dates.
 define flow_stage
 .PHONY: flow-$(1)-$(2) flow-$(1)-redo-$(2)
 flow-$(1)-$(2): $(flow_needs.$(1))
+	flow/stage_stamps.sh $(1) base
 	$$(call flow_make,$(1)) $(2)
 flow-$(1)-redo-$(2): $(flow_needs.$(1))
+	flow/stage_stamps.sh $(1) base
 	$$(call flow_make,$(1)) $$(addprefix clean_,$$(flow_from.$(2)))
 	$$(call flow_make,$(1)) $(2)
 endef
@@ -88,8 +92,14 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 flow-jtok_tile-views: flow-jtok_tile-finish
 	$(MAKE) --no-print-directory $(call tile_view_files)
 
+# The views are written to a scratch folder and copied only where they
+# differ, so that the top sees new views only when their content changes.
 $(call tile_view_files) &: $(call flow_results,jtok_tile)/6_final.odb constraints/jtok_tile_func.sdc flow/common/abstract.tcl
-	$(call tile_views_write,,$(call flow_results,jtok_tile)/6_final.odb)
+	mkdir -p build/views
+	$(call tile_views_write,scratch,$(call flow_results,jtok_tile)/6_final.odb)
+	for file in jtok_tile.lef jtok_tile_slow.lib jtok_tile_typical.lib jtok_tile_fast.lib; do \
+	  cmp -s $(call tile_views,scratch)/$$file build/views/$$file || cp $(call tile_views,scratch)/$$file build/views/$$file; done
+	touch $(call tile_view_files)
 
 # CI
 # Both targets start from a clean variant of their own, so that they need

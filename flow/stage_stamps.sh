@@ -1,0 +1,83 @@
+#!/bin/bash
+# usage: flow/stage_stamps.sh LEVEL VARIANT [--seed]
+#
+# OpenROAD-flow-scripts decides by file dates, which a new checkout or a
+# restored build folder both upset. Each stage's inputs are hashed here
+# instead. The first stage whose hash differs from the one stored with its
+# results loses its results and those of every later stage. The results of
+# the stages before it are given one common date, later than any input, so
+# that make takes them as they are. With --seed, the hashes of the present
+# inputs are stored for results that exist and nothing is removed.
+set -euo pipefail
+
+level=$1
+variant=$2
+seed=${3:-}
+work=build/flow/$level
+stamps=$work/stamps/$variant
+results=$work/results/asap7/$level/$variant
+
+stage_inputs() {
+  case $1 in
+    synth)
+      ls rtl/*.sv flow/common/synth.tcl flow/$level/config.mk flow/flow.mk
+      if [ "$level" = jtok ]; then
+        ls constraints/jtok_func.sdc constraints/jtok_flow.sdc build/views/jtok_tile.lef build/views/jtok_tile_*.lib
+      else
+        ls constraints/jtok_tile_func.sdc constraints/jtok_tile_flow.sdc
+      fi
+      ;;
+    floorplan)
+      ls flow/common/scan_connect.tcl flow/$level/*.tcl | grep -v -e grt_ -e power_sources
+      ;;
+    place)
+      ls flow/common/scan_stitch.tcl
+      ;;
+    cts)
+      ls flow/common/pre_cts.tcl flow/common/post_cts.tcl
+      if [ "$level" = jtok ]; then
+        ls flow/jtok/sram_clock.tcl
+      fi
+      ;;
+    route)
+      ls flow/$level/grt_*.tcl
+      ;;
+    finish)
+      ls flow/common/final_report.tcl
+      ;;
+  esac
+}
+
+mkdir -p "$stamps"
+number=1
+changed=""
+for stage in synth floorplan place cts route finish; do
+  hash=$(stage_inputs $stage | sort | xargs sha1sum | sha1sum | cut -d' ' -f1)
+  if [ -z "$changed" ] && [ "$hash" != "$(cat "$stamps/$stage" 2>/dev/null || true)" ]; then
+    changed=$stage
+    first=$number
+  fi
+  echo "$hash" > "$stamps/$stage"
+  number=$((number + 1))
+done
+
+if [ -n "$changed" ] && [ "$seed" != --seed ]; then
+  echo "stage_stamps: $level $variant inputs of $changed changed, redoing it and every later stage" >&2
+  for number in $(seq "$first" 6); do
+    rm -f "$results"/${number}_* "$work"/logs/asap7/$level/$variant/${number}_* \
+      "$work"/reports/asap7/$level/$variant/${number}_*
+  done
+  if [ "$first" -le 5 ]; then
+    rm -f "$results"/route.guide "$results"/output_guide.mod "$results"/updated_clks.sdc
+  fi
+  if [ "$first" -le 1 ]; then
+    rm -f "$work"/reports/asap7/$level/$variant/synth_*
+  fi
+fi
+
+# unchanged results keep one date, later than every input
+if [ -d "$results" ]; then
+  now=$(date +%s)
+  find "$results" "$work/objects/asap7/$level/$variant" "$work/logs/asap7/$level/$variant" \
+    "$work/reports/asap7/$level/$variant" -type f -exec touch -d "@$now" {} +
+fi
