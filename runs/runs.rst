@@ -161,6 +161,16 @@ macros left out.
      - 0
      - 3,183
      - :doc:`tile_full`
+   * - tile-f6
+     - tile
+     - sign-off (PASS)
+     - +8.8
+     - 0
+     - +6.0 (fast)
+     - 0
+     - 0
+     - 3,485
+     - :doc:`tile_full`
    * - top-t1
      - top
      - clock tree

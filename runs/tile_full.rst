@@ -154,3 +154,52 @@ SLVT cell among 21,153.
 
 Not done: the hold miss was not repaired by an ECO; the DRC deck ran on
 36 of 63 windows, as the command draws them.
+
+tile-f6: signed off
+-------------------
+
+Sign-off had read hold 14 ps below the flow's last figure at one endpoint
+(tile-f5), so the tile's hold margin rose from 10 to 20 ps and the tile was
+built again from synthesis (commit 37df7e8, same RTL and outline). Detailed
+routing ended with no violation. ``signoff run signoff/jtok_tile.toml -j 4
+--record`` gave SIGNOFF PASS, 26 checks passed:
+
+.. code-block:: none
+
+   PASS  slack        30 of 30 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS jtok_tile: 26 passed; not applicable: frozen, macros, antenna,
+   rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - tile-f5
+     - tile-f6
+   * - Setup slack, slow corner (ps)
+     - +30.6
+     - +8.8
+   * - Hold slack, fast corner (ps)
+     - -4.3
+     - +6.0
+   * - Clock latency, skew, port skew (ps)
+     - 494, 74, 48
+     - 492, 74, 48
+   * - Power at the workload (mW)
+     - 4.97
+     - 5.12
+   * - IR drop
+     - 0.235%
+     - 0.230%
+   * - Wire (um)
+     - 113,497
+     - 117,661
+
+The extra hold buffers cost 22 ps of setup at the slow corner. A first
+sign-off run of the same database failed only because the pending row for
+the tile's hold was still listed; the row was removed and the run repeated.
+``make scan-shift-tile`` passes four chains of 1,019 flops and one of 158.
