@@ -169,7 +169,7 @@ macros left out.
      - +6.0 (fast)
      - 0
      - 0
-     - 3,485
+     - 2,850
      - :doc:`tile_full`
    * - top-t1
      - top
