@@ -20,6 +20,9 @@ SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 export ADDITIONAL_LEFS = $(JTOK_TILE_VIEWS)/jtok_tile.lef $(SRAM_LEF)
 export ADDITIONAL_LIBS = $(JTOK_TILE_VIEWS)/jtok_tile_slow.lib $(SRAM_LIB)
+# The routed tile's layout goes into the top's GDS. The SRAM has only an
+# empty stub, which the platform's GDS_ALLOW_EMPTY already admits.
+export ADDITIONAL_GDS = $(JTOK_ROOT)/build/flow/jtok_tile/results/asap7/jtok_tile/base/6_final.gds
 
 # libraries and corners
 # The SRAM has a typical view only, so the same file serves both corners.
@@ -92,3 +95,6 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_ste
 # remaining misses are read at sign-off.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(JTOK_ROOT)/flow/jtok/grt_repair.tcl
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(JTOK_ROOT)/flow/jtok/final_report.tcl

@@ -1,0 +1,7 @@
+source $::env(JTOK_ROOT)/flow/common/final_report.tcl
+
+# M8 and M9 straps
+# The platform gives M8 and M9 no resistance, which stops the report's grid
+# analysis (PSM-0021). They take the extraction rules' sheet values.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
