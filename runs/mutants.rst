@@ -44,3 +44,37 @@ Its survivors, not yet studied one by one: 13, 14 and 22 as above; 104 and
 register forced open, which reloads the same held value); 108 (the merge
 reader's start term ``!start_first`` stuck at 0), which may be a real gap in
 the bench and is the next one to study.
+
+Tile survivors of tile-f6
+-------------------------
+
+The tile's sign-off run (tile-f6) caught 90% of all and 85% of control
+mutants. Two survivors got new bench checks, and four were shown to change
+nothing that the specification lets a bench see.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 23
+     - lane 0's minimum depth off by one at a closing bracket
+     - New case ``dips`` (depth falls to -1 at the second of two closing brackets and comes back to 0, at every byte position of a chunk). Caught: ``entry 58812 is f0000000, expected f0000001``.
+   * - 100
+     - bit 11 of a tile's ``STALLS`` counter stuck at 0
+     - New group in the ring run: dense chunks to one tile while the bench reads ``STALLS`` of all tiles back to back, which must never fall. Caught: ``STALLS of node 7 fell from 1810 to 444``. The busiest tile reaches 2,785, so the check depends on the count passing 2,048.
+   * - 1, 25
+     - lane state registers that are read only in a valid cycle after another valid cycle
+     - The lane clock stops between chunks, and the first valid cycle of a chunk loads its start state. Equivalent; no test.
+   * - 98
+     - a tile's ``busy`` forced high
+     - Keeps the tile's root clock gate open while idle: power only, which ``make power-ratios`` measures.
+   * - 110
+     - a ring node's snapshot marked clean while a request is outstanding
+     - Status becomes valid about one handshake earlier after a core reset. The interface leaves that cycle free. No test.
+
+With the two checks, ``signoff run signoff/jtok_tile.toml --only mutants``
+on the same draw caught 93.3% of all and 90% of control mutants, and the
+top's draw still passed at 86.7% and 70%, exactly on its control bar.

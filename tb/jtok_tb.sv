@@ -5,6 +5,7 @@ module jtok_tb;
   localparam int MAX_STREAMS = 4096;
   localparam int WORKLOAD_BLOCKS = 8200;
   localparam int QUARTER_BLOCKS = 512;
+  localparam int DENSE_BLOCKS = 96;
   localparam real RING_PERIOD = 20.0;
   localparam real RING_PHASE = 3.37;
   localparam int TILE_OF_NODE [1:8] = '{6, 4, 2, 0, 1, 3, 5, 7};
@@ -233,6 +234,15 @@ module jtok_tb;
     expected.push_back(32'hF0000000);
   endtask
 
+  task automatic expect_dense(int blocks);
+    for (int block = 0; block < blocks; block++) begin
+      for (int i = 0; i < 128; i++) begin
+        expected.push_back({4'h7, 8'h00, 20'(block * 1024 + i)});
+      end
+    end
+    expected.push_back(32'hF0000000);
+  endtask
+
   function automatic void check_entry(logic [31:0] value);
     if (expected.size() == 0) begin
       fail($sformatf("%s: entry %0d is %08h, none expected", case_name, received, value));
@@ -306,6 +316,7 @@ module jtok_tb;
   localparam int SOURCE_NONE = 0;
   localparam int SOURCE_FILE = 1;
   localparam int SOURCE_BLOCKS = 2;
+  localparam int SOURCE_DENSE = 3;
 
   int core_fall_edges;
   int core_rise_edges;
@@ -342,9 +353,13 @@ module jtok_tb;
     end
   end
 
+  // a dense block is eight chunks, the first all quotes and the rest blank
   function automatic logic [271:0] source_row(int index);
     if (source_kind == SOURCE_FILE) begin
       return beat_mem[index];
+    end
+    if (source_kind == SOURCE_DENSE) begin
+      return {8'h00, 2'b00, index == source_last, 5'd0, index % 32 < 4 ? {32{8'h22}} : {32{8'h20}}};
     end
     return {8'h00, 2'b00, index == source_last, 5'd0, block_beat(index)};
   endfunction
@@ -924,6 +939,10 @@ module jtok_tb;
     load_case("backlog");
     send_case(0, case_streams - 1, 100, 100, 1'b0, 20000);
     group_end();
+    group_begin("depth dips below zero");
+    load_case("dips");
+    send_case(0, case_streams - 1, 100, 100, 1'b0, 20000);
+    group_end();
   endtask
 
   task automatic measure_case(string name, real bound);
@@ -951,6 +970,38 @@ module jtok_tb;
     group_end();
   endtask
 
+  // STALLS of every tile, read back to back
+  // A value was taken up to 30 ring cycles before its frame returned, which
+  // bounds how far it can rise between two reads.
+  logic [31:0] stalls_read [1:8];
+  longint stalls_cycle [1:8];
+
+  task automatic read_stalls(logic check);
+    logic [7:0] head;
+    logic [7:0] address;
+    logic [31:0] value;
+    logic ok;
+    longint elapsed;
+    for (int node = 1; node <= 8; node++) begin
+      ring_push(frame_head(node, 1'b0), TILE_STALLS, $urandom, 0, -1);
+    end
+    for (int node = 1; node <= 8; node++) begin
+      ring_pull(head, address, value, ok);
+      if (ok && (head != returned_head(node, 1'b0, 1'b0) || address != TILE_STALLS)) begin
+        fail($sformatf("STALLS of node %0d: frame came back as %02h %02h", node, head, address));
+      end
+      elapsed = cycle - stalls_cycle[node] + longint'(30.0 * RING_PERIOD / period_ns);
+      if (ok && check && value < stalls_read[node]) begin
+        fail($sformatf("STALLS of node %0d fell from %0d to %0d", node, stalls_read[node], value));
+      end
+      if (ok && check && value > stalls_read[node] && value - stalls_read[node] > elapsed) begin
+        fail($sformatf("STALLS of node %0d rose by %0d in %0d cycles", node, value - stalls_read[node], elapsed));
+      end
+      stalls_read[node] = value;
+      stalls_cycle[node] = cycle;
+    end
+  endtask
+
   function automatic logic [31:0] scratch_value(int node);
     return ~(32'h5C000000 | (node << 16)) ^ 32'(node);
   endfunction
@@ -958,6 +1009,7 @@ module jtok_tb;
   task automatic run_ring();
     logic [31:0] value;
     logic not_ready;
+    int dense_node;
 
     group_begin("ring register map");
     ring_clocks(20);
@@ -1065,6 +1117,30 @@ module jtok_tb;
     wait_drained(50000);
     source_stop();
     check_counters(last_flags(39));
+    group_end();
+
+    // One tile parses every dense chunk, which gives both of its lanes an
+    // entry on every byte, so they stall on the tape port. DENSE_BLOCKS takes
+    // its STALLS past 2,048 between two reads, so a lost carry shows as a fall.
+    group_begin("stall counts, dense chunks");
+    case_name = "dense";
+    dense_node = 0;
+    foreach (TILE_OF_NODE[node]) begin
+      if (TILE_OF_NODE[node] == chunks_since_reset % 8) begin
+        dense_node = node;
+      end
+    end
+    read_stalls(1'b0);
+    expect_dense(DENSE_BLOCKS);
+    source_start(SOURCE_DENSE, 0, DENSE_BLOCKS * 32 - 1, 100, 100, 1'b0);
+    while (source_next <= source_last) begin
+      read_stalls(1'b1);
+    end
+    wait_drained(20000);
+    source_stop();
+    ring_clocks(14);
+    read_stalls(1'b1);
+    $display("dense chunks: STALLS of node %0d reads %0d", dense_node, stalls_read[dense_node]);
     group_end();
   endtask
 

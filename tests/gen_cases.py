@@ -315,6 +315,22 @@ def medium_strings(rng):
     return streams
 
 
+# depth dips to -1 at the second of two closing brackets and returns to 0, at
+# every byte of a chunk, and at every lane phase of a later chunk that starts
+# at depth 1 outside or inside a string
+def dip_streams():
+    streams = []
+    for shift in range(BLOCK_BYTES + 2):
+        streams.append(b"[" + b" " * shift + b"]][")
+        streams.append(b"{" + b" " * shift + b"} }{")
+    for shift in range(12):
+        streams.append(b"[" + b" " * (BLOCK_BYTES - 1 + shift) + b"]][")
+        streams.append(b'["' + b"x" * (BLOCK_BYTES - 2 + shift) + b'"]][')
+    for data in streams:
+        assert jtok.stream_tape(data)[-1] == jtok.entry(jtok.KIND_END, 0, jtok.FLAG_BELOW_ZERO)
+    return streams
+
+
 def string_streams(rng):
     return [boundary_string(rng), blank_string(rng)] + medium_strings(rng)
 
@@ -405,6 +421,8 @@ def main(arguments):
     report["strings"] = write_case("strings", string_streams(rng), rng)
     rng = random.Random(7)
     report["backlog"] = write_case("backlog", dense_backlog(rng), rng)
+    rng = random.Random(8)
+    report["dips"] = write_case("dips", dip_streams(), rng)
 
     rng = random.Random(4)
     values = []
