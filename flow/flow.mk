@@ -183,3 +183,20 @@ pictures:
 	    -rd source=build/flow/$$level/reports/asap7/$$level/base/final_all.webp.png \
 	    -rd target=runs/$${level}_route.png || exit 1; \
 	done
+
+# ECO on the routed top
+# flow/jtok/eco.tcl repairs the routed top with its extracted parasitics and
+# routes again only what it touched. Its database is the eco variant's
+# 6_1_fill.odb, which the flow's own final report and GDS merge take on.
+ECO_SOURCE := $(call flow_results,jtok)
+ECO_RESULTS := $(call flow_results,jtok,eco)
+
+.PHONY: flow-jtok-eco
+flow-jtok-eco: flow-jtok-finish
+	$(call flow_clean,jtok,eco)
+	mkdir -p $(ECO_RESULTS)
+	$(call flow_make,jtok,eco) run RUN_SCRIPT=$(CURDIR)/flow/jtok/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_SOURCE_DIR=$(CURDIR)/$(ECO_SOURCE)
+	$(call flow_make,jtok,eco) do-6_report $(CURDIR)/build/flow/jtok/objects/asap7/jtok/eco/klayout.lyt
+	$(call flow_make,jtok,eco) do-gds-merged
+	cp $(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_final.gds

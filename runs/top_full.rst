@@ -89,3 +89,107 @@ the second pass had not ended when the run was stopped with the session, so
 the top has no routed database, GDS or sign-off run. Not run on the top for
 the same reason: flat timing, the top's scan shift, the block's power
 ratios and the IR map.
+
+top-f3: global routing after the output register fix
+----------------------------------------------------
+
+The top was built again from synthesis (commit 37df7e8) on the tile-f5
+views, kept in a folder of their own while the tile was rebuilt beside it.
+The output register's gates now open from registers, the SRAM clock gates
+are ICGx4, and the flow SDC limits fanout to 24. After the tree, repair
+left -17.5 ps at one clock gate and inserted 7,351 hold buffers. Global
+routing, with no repair after it, read:
+
+.. code-block:: none
+
+   slow setup: worst slack -190.9 ps, total negative slack -96023.5 ps
+   fast hold: worst slack -77.4 ps, total negative slack -17773.3 ps
+
+Both at the tape SRAMs' write data. The setup path ran from the BIST
+select through 950 ps of placement buffers and three hold buffers behind
+the write mux. The hold path ran from a tile's ``tape_wr_data`` pin
+(526 ps at the fast corner) to an SRAM clocked at 627 ps, and tile data had
+more than 530 ps of setup slack at the slow corner. Three changes followed:
+
+* The BIST select changes only where a run starts or ends, and in the next
+  cycle neither side accesses an SRAM. Assertions in both SRAM wrappers
+  check this, and the SDC gives the select's paths to the SRAM pins and
+  clock gates two cycles.
+* Each SRAM clock gate moves up its delay chain by six buffers after the
+  tree (``flow/jtok/sram_clock.tcl``), about 86 ps at the fast corner.
+* A setup-only repair runs after global routing (``flow/jtok/grt_repair.tcl``).
+
+top-f4: from the clock tree of top-f3's placement
+-------------------------------------------------
+
+The clock tree and global routing were run again on top-f3's placement
+(commit 5a70239 for the tree onward). Its placement predates the SDC's
+BIST multicycle path, so a rebuild from synthesis gives a slightly
+different placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-f3
+     - top-f4
+   * - Hold buffers after the tree
+     - 7,351
+     - 4,703
+   * - Setup after global routing, slow (ps)
+     - -190.9
+     - -10.7 (1 endpoint)
+   * - Hold after global routing, fast (ps)
+     - -77.4
+     - -13.1 (TNS -85.2)
+   * - Global-route overflow
+     - 0 (12 extra iterations)
+     - 0 (10 extra iterations)
+
+The one setup miss left is a clock gate that synthesis made from the
+output register's new hold mux, whose enable decodes ``out_ready``.
+
+Detailed routing of top-f4 at 8 threads left 22,301 violations after its
+first pass (25 minutes), 2,824 after the third, and none after the
+seventh, about an hour in all, with a peak of 27.7 GB. The final report
+first stopped at PSM-0021 (M8 and M9 have no resistance in the platform)
+and the GDS merge left ``jtok_tile`` empty; ``flow/jtok/final_report.tcl``
+and ``ADDITIONAL_GDS`` mend both.
+
+top-f4 sign-off
+---------------
+
+``signoff run signoff/jtok.toml -j 8 --record`` on top-f4 took 28 minutes
+and gave SIGNOFF FAIL, 24 passed, five failed:
+
+.. code-block:: none
+
+   FAIL  macros       lef/jtok_tile: 10 differences from the LEF that the layout was made with
+   FAIL  electrical   slew/func/SS: 341 pins over; worst place12569/Y 0.5331 ns (at most 0.32)
+                      capacitance/func/SS: 4 pins over; worst place12569/Y 96.08 fF (at most 92.16)
+   FAIL  slack        setup/func/SS: -0.086576 ns, u_dealer.feed_data[169] to u_tile6/feed_data[169];
+                      85 of 17795 endpoints miss
+                      hold/func/FF: -0.01958 ns, scan_in[39] to u_tile6/scan_in[4];
+                      107 of 17705 endpoints miss
+   FAIL  clocks       slew/func/TT: 92.566 ps (at most 60), u_dealer.spare_data[17]/CLK; 22 of 6367 pins over
+   FAIL  ir           drop/VDD: 7.98% (at most 2.1), drop/VSS: 11.92% at place12582 (106.9, 111.2)
+   PASS  drc, lvs, routing, gatesim, equiv, crossings, power, mutants, coverage and 15 more
+
+* macros: the top was placed and routed on the tile-f5 abstract, kept
+  apart while the tile was rebuilt, and sign-off reads tile-f6's. The pins
+  are the same and the obstructions differ. A rebuild of the top on the
+  tile-f6 views clears it.
+* electrical and slack: the top skips the flow's repair after global
+  routing, and the setup-only repair in its place does not fix slew.
+  Placement buffers on the feed bus to the far tiles drive up to 96 fF.
+* ir: the map (``make ir-picture``) shows the drop only in the rows inside
+  the tape and staging SRAMs' 1 um halo along their top and bottom edges.
+  Those rows have no M5 strap over them, and their M2 rails reach the grid
+  only beyond the SRAM's ends, 16 um away. Elsewhere the drop is under
+  2.1%.
+
+Other figures: 48,299 placed cells at the top (36,022 logic cells),
+168,982 logic cells in all levels, 858,954 um of wire, clock latency 830 ps
+with 138 ps of skew and 40 ps at the port registers, power 119.9 mW of
+which 97.1 mW are the SRAMs and tiles as counted, 86.7% and 70.0% of
+mutants caught, 99.4% of lines and 99.1% of branches covered.
