@@ -385,6 +385,34 @@ cycle, and the output and skid registers. The top is planned at 40,000 cells;
 the outline is 274.7 x 328.9 um (aspect 1.20), with four tile rows of 61.2 um,
 channels of about 8.1 um, a 55 um south band and a 30 um spine.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 5a70239, the RTL of runs tile-f6 and top-f4.
+The outlines that it was laid out in are fixed with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Utilization that set it
+     - Utilization after routing
+   * - ``jtok_tile``
+     - 81.938 x 61.196
+     - 79.758 x 58.86
+     - 60% of the synthesized cell area (tile-f3)
+     - 74.7% (tile-f6)
+   * - ``jtok``
+     - 274.698 x 328.86
+     - 272.538 x 326.7
+     - tile columns, SRAM columns, spine and south band as in Floorplan
+     - 19.3% of the core outside macros (top-f4)
+
+After freeze an RTL change needs a reason from a report, a review or a
+failing test, given in its commit.
+
 Tile port budgets
 -----------------
 

@@ -53,3 +53,6 @@ The bad inputs were made in scratch folders and are not kept.
    * - ``make ir-picture`` (``flow/ir_picture.py``)
      - a voltage file with an unreadable line, a missing VSS file, and a supply of 0.63 V given for a run at 0.7 V
      - ``FAIL ... line 1001 does not parse``, ``FAIL ... No such file``, ``FAIL the run's ir figures imply a supply of 0.700 V, not 0.630 V``, exit 1
+   * - ``make fourstate-final`` (``tests/fourstate_final.mk``)
+     - ``make fourstate-final-bad``: a copy of the top's netlist (its clock-tree database in that run) whose core reset synchronizer's first stage takes an unknown D
+     - ``in_ready=x`` and ``out_valid=x`` in all 700 checks (1,402 errors), ``FOURSTATE FAIL``; the target passes only on that failure

@@ -201,6 +201,26 @@ macros left out.
      - 23,498 (router, first pass)
      - n/a
      - :doc:`top_full`
+   * - top-f3
+     - top
+     - global route
+     - -190.9 (flow)
+     - -96.0
+     - -77.4 (fast, flow)
+     - 0
+     - n/a
+     - n/a
+     - :doc:`top_full`
+   * - top-f4
+     - top
+     - sign-off (FAIL)
+     - -86.6
+     - -1.453
+     - -19.6 (fast)
+     - 0
+     - 0
+     - 5,932
+     - :doc:`top_full`
    * - bench-w1
      - top
      - RTL bench
