@@ -108,27 +108,11 @@ proc gate_order {entries row_height} {
   return $ordered
 }
 
-# chains by port bit
-# The clk flops are split evenly over the level's clk chains, and the
-# ring_clk flops form one chain.
-set clk_chains $::env(JTOK_SCAN_CLK_CHAINS)
-set ring_chain $::env(JTOK_SCAN_RING_CHAIN)
-set ordered [gate_order $flops(clk) $row_height]
-set count [llength $ordered]
-set parts [llength $clk_chains]
-for {set part 0} {$part < $parts} {incr part} {
-  set chain [lindex $clk_chains $part]
-  set first [expr {$count * $part / $parts}]
-  set last [expr {$count * ($part + 1) / $parts - 1}]
-  set members($chain) [lrange $ordered $first $last]
-  set domain_of($chain) clk
-}
-set members($ring_chain) [gate_order $flops(ring_clk) $row_height]
-set domain_of($ring_chain) ring_clk
-
 # The last flop drives scan_out, so it must be neither a synchronizer's
 # first stage, whose output would leave the tile before it settles, nor a
-# flop whose output is already a port.
+# flop whose output is already a port. A flop with a synchronous reset is
+# taken where the chain has one, so that scan_out is known after reset
+# (synthesis names those flops $_SDFF*).
 proc may_end {inst} {
   if {[string match *_sync.stage1* [$inst getName]]} {
     return 0
@@ -137,6 +121,75 @@ proc may_end {inst} {
   return [expr {$net eq "NULL" || ![llength [$net getBTerms]]}]
 }
 
+proc has_reset {inst} {
+  return [string match {*$_SDFF*} [$inst getName]]
+}
+
+# chains by port bit
+# The clk flops are split evenly over the level's clk chains, and the
+# ring_clk flops form one chain.
+set clk_chains $::env(JTOK_SCAN_CLK_CHAINS)
+set ring_chain $::env(JTOK_SCAN_RING_CHAIN)
+set ordered [gate_order $flops(clk) $row_height]
+set count [llength $ordered]
+set parts [llength $clk_chains]
+set first 0
+for {set part 0} {$part < $parts} {incr part} {
+  set chain [lindex $clk_chains $part]
+  set last [expr {$count * ($part + 1) / $parts - 1}]
+
+  # A split moves by up to 150 flops to end its chain at a flop with a reset.
+  if {$part < $parts - 1} {
+    for {set step 0} {$step <= 300} {incr step} {
+      set index [expr {$last + ($step % 2 ? ($step + 1) / 2 : -$step / 2)}]
+      set inst [lindex $ordered $index 2]
+      if {[may_end $inst] && [has_reset $inst]} {
+        set last $index
+        break
+      }
+    }
+  }
+  set members($chain) [lrange $ordered $first $last]
+  set domain_of($chain) clk
+  set first [expr {$last + 1}]
+}
+# A chain with no such flop near its split, such as one of only data
+# registers, takes the nearest one from the next chain, or else the last
+# one from the chain before.
+proc reset_index {list from step} {
+  for {set index $from} {$index >= 0 && $index < [llength $list]} {incr index $step} {
+    set inst [lindex $list $index 2]
+    if {[may_end $inst] && [has_reset $inst]} {
+      return $index
+    }
+  }
+  return -1
+}
+
+for {set part 0} {$part < $parts} {incr part} {
+  set chain [lindex $clk_chains $part]
+  if {[reset_index $members($chain) 0 1] >= 0} {
+    continue
+  }
+  foreach {other from step} [list [lindex $clk_chains [expr {$part + 1}]] 0 1 [lindex $clk_chains [expr {$part - 1}]] end -1] {
+    if {$other eq "" || ![info exists members($other)]} {
+      continue
+    }
+    if {$from eq "end"} {
+      set from [expr {[llength $members($other)] - 1}]
+    }
+    set index [reset_index $members($other) $from $step]
+    if {$index >= 0} {
+      lappend members($chain) [lindex $members($other) $index]
+      set members($other) [lreplace $members($other) $index $index]
+      break
+    }
+  }
+}
+
+set members($ring_chain) [gate_order $flops(ring_clk) $row_height]
+set domain_of($ring_chain) ring_clk
+
 foreach chain [concat $clk_chains $ring_chain] {
   set list $members($chain)
   if {[llength $list] == 0 || [llength $list] > $max_chain} {
@@ -144,8 +197,14 @@ foreach chain [concat $clk_chains $ring_chain] {
   }
 
   set end [expr {[llength $list] - 1}]
-  while {$end >= 0 && ![may_end [lindex $list $end 2]]} {
+  while {$end >= 0 && !([may_end [lindex $list $end 2]] && [has_reset [lindex $list $end 2]])} {
     incr end -1
+  }
+  if {$end < 0} {
+    set end [expr {[llength $list] - 1}]
+    while {$end >= 0 && ![may_end [lindex $list $end 2]]} {
+      incr end -1
+    }
   }
   if {$end < 0} {
     error "scan chain $chain has no flop that may end it"
