@@ -193,3 +193,13 @@ Other figures: 48,299 placed cells at the top (36,022 logic cells),
 with 138 ps of skew and 40 ps at the port registers, power 119.9 mW of
 which 97.1 mW are the SRAMs and tiles as counted, 86.7% and 70.0% of
 mutants caught, 99.4% of lines and 99.1% of branches covered.
+
+ECO on top-f4
+-------------
+
+``flow/jtok/eco.tcl`` on top-f4's routed database found 402 slew misses
+and 298 hold endpoints, inserted 288 hold buffers, kept the rows in the
+SRAMs' halo empty and removed the wires of 3,596 touched nets. Its
+detailed routing took about three hours at 6 threads beside other runs and
+ended with no violation. The ECO database's final report, GDS and sign-off
+were not run, so top-f4's sign-off figures stand.
