@@ -83,6 +83,11 @@ export MACRO_ROWS_HALO_Y = 1.08
 # 0 to 3, 45 and 46. Its ring_clk flops form chain 4.
 export PLACE_DENSITY = 0.60
 export PRE_RESIZE_TCL = $(JTOK_ROOT)/flow/jtok/pre_resize.tcl
+# Timing-driven global placement stopped the placer with a logger fault
+# inside its virtual repair (RSZ-2007 on a long-wire buffer, then exit 1)
+# on one set of tile views. The feed stage and its tree are placed after
+# global placement anyway, and repair follows each stage.
+export GPL_TIMING_DRIVEN = 0
 export JTOK_SCAN_CLK_CHAINS = 0 1 2 3 45 46
 export JTOK_SCAN_RING_CHAIN = 4
 

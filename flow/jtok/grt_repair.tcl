@@ -8,6 +8,19 @@
 # converging (top-f1); the tree's repair meets it on placement parasitics
 # with a margin, and the routed database's ECO stage takes what is left.
 estimate_parasitics -global_routing
+
+# The feed tree's branches (flow/jtok/feed_tree.tcl) are opened to repair
+# again, so that a branch whose routed wire still misses the tile's slew
+# limit gets a buffer here rather than at sign-off.
+set feed_branches 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isDoNotTouch] && [string match feedtile_net* [$net getName]]} {
+    $net setDoNotTouch 0
+    incr feed_branches
+  }
+}
+utl::info FLW 946 "feed tree: $feed_branches branches opened to repair"
+
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 3000 -verbose
 detailed_placement
