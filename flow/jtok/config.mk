@@ -88,6 +88,7 @@ export PRE_RESIZE_TCL = $(JTOK_ROOT)/flow/jtok/pre_resize.tcl
 # on one set of tile views. The feed stage and its tree are placed after
 # global placement anyway, and repair follows each stage.
 export GPL_TIMING_DRIVEN = 0
+export PRE_GLOBAL_PLACE_TCL = $(JTOK_ROOT)/flow/jtok/pre_global_place.tcl
 export JTOK_SCAN_CLK_CHAINS = 0 1 2 3 45 46
 export JTOK_SCAN_RING_CHAIN = 4
 
