@@ -261,6 +261,16 @@ macros left out.
      - n/a
      - n/a
      - :doc:`top_closure`
+   * - tile-f9
+     - tile
+     - sign-off (OPEN: clocks)
+     - +23.1
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 3,429 (routed)
+     - :doc:`tile_full`
    * - bench-w1
      - top
      - RTL bench
