@@ -205,3 +205,67 @@ attempt should give the feed nets upper layers and one buffer point per
 tile row in the spine, or relax the tile's input slew, rather than buffer
 at each pin. Detailed routing, sign-off and the own checks were not run on
 top-f5.
+
+top-f6: the feed tree, on tile-f9's views
+-----------------------------------------
+
+The top was built from synthesis at 8 threads on the views of tile-f9,
+at commit afaafb0. ``flow/jtok/feed_tree.tcl`` gives every feed bit one BUFx12f per
+tile, placed at the spine's edge on that tile's side at the height of the
+tile's pin, and keeps the branch from that buffer to the pin out of the
+repairs until global routing. A placement trial on views of the placed
+tile (variant trial) read the worst feed pin at 160 ps of slew with one
+BUFx4f per tile row between the row's two tiles (40 fF for a 109 um
+branch pair and two tile pins), 75 ps with a BUFx6f per tile and 64 ps
+with a BUFx12f per tile, on placement parasitics. Two faults met on the
+way are fixed in the configuration. Timing-driven global placement
+stopped the placer in its virtual repair (RSZ-2007, then a logger fault
+and exit 1) on the trial views, so the top places without it. Without the
+timing-driven mode nothing removed the synthesis buffers, and one of them
+stood between a ``scan_out`` port and its tie cell, which stopped the scan
+stitch. ``flow/jtok/pre_global_place.tcl`` now removes them, as that mode
+did.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-f5
+     - top-f6
+   * - Global placement overflow, routability inflation
+     - 0.194, 39.6%
+     - 0.099, 13.6%
+   * - Buffers on the feed nets after placement repair
+     - 3,867 (one per tile pin, in the port channels)
+     - 2,120 tree buffers in the spine, plus trunk buffers
+   * - First global route
+     - overflow after 60 extra iterations (77 cells)
+     - clean after 20
+   * - Route after the repairs
+     - not reached
+     - clean after 18; 1,017,360 um
+   * - Setup after the tree (flow, placement parasitics)
+     - +0.47 ps
+     - -27.9 ps (5 endpoints, a gate enable)
+   * - Hold after the tree (flow)
+     - -38.8 ps
+     - -38.9 ps (``u_merge.release_buf[0]``, RSZ-0064)
+
+The global-route repair met setup at +0.024 ps on the first route's
+parasitics, with 601 buffers for 438 slew misses (the 2,120 feed branches
+opened to it). The full route after it moved the BIST write-data tree:
+
+.. code-block:: none
+
+   [INFO FLW-0920] slow setup: worst slack -203.8 ps, total negative slack -72774.2 ps
+   [INFO FLW-0920] fast hold: worst slack -42.4 ps, total negative slack -4103.8 ps
+   u_tape3.u_ram/wd_in[101] (fakeram7_64x256) 1619.16 1822.95 -203.80 (VIOLATED)
+
+The path runs from ``u_mbist.bist_wbit`` through the write-data muxes of
+all ten SRAMs, 2,560 loads on a tree of BUFx2 stages of 12 to 24 loads
+(the flow's fanout limit of 24). On placement parasitics the same path
+has +80.5 ps. The hold miss is a skew of about 170 ps at the fast corner
+between ``u_merge.release_pending`` (register tree) and
+``u_merge.release_buf`` (behind a gate on the macro tree, where the tree
+builder put its enable's gate). Detailed routing went on from this route;
+the misses are left to the extracted figures and the ECO stage.
