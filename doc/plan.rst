@@ -231,6 +231,18 @@ unshared branches was counted. Sign-off of run top-f4 gave -86.6 ps from
 across both levels gave -252.7 ps. With the stage halfway up, no feed path from
 a register to a tile pin runs more than about half the spine.
 
+From the stage, each feed bit runs up and down the spine on a trunk that the
+placement repair buffers, and ends in one BUFx12f per tile, placed at the
+spine's edge on that tile's side at the height of the tile's pin. The branch
+from that buffer crosses the SRAM column on M6 and the 6 um port channel to
+the pin, about 41 um, and carries the tile's 60 ps input slew limit (the slew
+at which the tile is signed off). The branches are kept out of the placement
+and tree repairs and opened to repair once the top is globally routed, so
+that only a branch that still misses the limit gets a buffer in the channel
+(``flow/jtok/feed_tree.tcl``). With one buffer per pin, as the placement
+repair built it, the port channels beside tiles 2 and 3 overflowed in global
+routing (run top-f5).
+
 At full rate from an idle block, the first beat of a stream, accepted at edge
 0, is written to staging at edge 2, is loaded into the dealer's feed registers at edge 8 and is in tile
 0's chunk buffer at edge 10. With the workload's text the tile registers the
