@@ -46,7 +46,7 @@ the write queue became a ring of slots, for the setup miss of tile-f7.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, tile, sign-off (slow corner for setup, fast for hold) | no negative slack | setup -46.9 ps (694 endpoints, `tape_wr_ack` fan-out), hold +12.4 ps | tile-f7 |
+| Core clock, tile, sign-off (slow corner for setup, fast for hold) | no negative slack | setup +23.1 ps, hold +8.5 ps | tile-f9 |
 | Core clock, top, sign-off | no negative slack | not measured on top-f5; at the tree, feed external delay 413 to 475 ps against the tile's 450 ps budget (placement parasitics) | top-f5 |
 | Core clock, flat across both levels (`make flat-timing`) | no negative slack | not run on top-f5; top-f4 with tile-f6: setup -252.7 ps, hold -56.3 ps | top-f4 |
 | Input accepted, full-rate workload | at least 31.7 bytes per cycle | 32.000 bytes per cycle (RTL with the feed stage) | bench `+test=workload` |
@@ -54,14 +54,14 @@ the write queue became a ring of slots, for the setup miss of tile-f7.
 | Short streams of L bytes | at least L/(ceil(L/32)+6) bytes per cycle | met for L = 64, 100, 160, 200 | bench `+test=rate` |
 | Block aspect, outline goals | at most 1.3; die at most 90,340 and 5,015 um2 | 1.197 (274.698 x 328.86 um, 90,337 um2); tile 5,014.3 um2 | top-f5, tile-f7 |
 | Channels between tiles | at most 10 um | 8.1 um | top-f5 |
-| Tile utilization at start | 60% | 60% of the synthesized area; 75.8% of the core after routing | tile-f7 |
+| Tile utilization at start | 60% | 60% of the synthesized area; 73.5% of the core after routing | tile-f9 |
 | SLVT share of cells | at most 35% | 0% (`make vt-share`) | tile-f6, top-f4 |
 | Flops behind clock gates | at least 90% | tile 99.3%, top's own flops 90.9%, block 98.0% (`make gating-final`) | tile-f6, top-f4 |
 | Static IR drop at 1.25 x full-load power | 2.1% top, 0.3% tile | tile 0.302% VSS at the workload's power; top not routed since the floorplan fix (top-f4: 11.9% VSS in the rows inside the SRAMs' halo, now left out of the rows) | tile-f7, top-f4 |
 | Idle and quarter-load standard-cell power | at most 15% and 40% of full load | idle 12.0%, quarter 34.7% of 63.7 mW (`make power-ratios`) | top-f4, tile-f6 |
 | Scan shift through every chain | every chain shifts | tile-f7 final: 5 chains PASS; top-f5 after the tree with tile-f7: all 47 chains PASS | tile-f7, top-f5 |
 | Four-state reset check on netlists (`make fourstate-final`) | no control output unknown after reset | tile-f7 and top-f5: control outputs known, 25 of 47 `scan_out` unknown (chains ending at `$_SDFFCE_` flops); with the stitch fixed, PASS on both levels' placed netlists | tile-f7, top-f5, stitch trial |
-| Mutants caught (sign-off bars 85% and 70%) | pass | tile 93.3% and 90%; top 90.0% and 75.0% | tile-f7, `--only mutants` at 866f20f |
+| Mutants caught (sign-off bars 85% and 70%) | pass | tile 90.0% and 95.0%; top 90.0% and 75.0% | tile-f9, `--only mutants` at 866f20f |
 | RTL coverage (bars 90% of lines and branches) | pass | tile run 100% and 100%; PASS in CI | tile-f7, `make test` |
 | Sign-off at both levels | SIGNOFF PASS | tile: SIGNOFF FAIL (slack, ir); top: not run on top-f5 | tile-f7 |
 
