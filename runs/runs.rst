@@ -271,6 +271,16 @@ macros left out.
      - 0
      - 3,429 (routed)
      - :doc:`tile_full`
+   * - top-f6
+     - top
+     - detailed route (see record)
+     - -203.8 (flow, final global route)
+     - -72.77
+     - -42.4 (flow, final global route)
+     - 0 (after 20 and 18 extra iterations)
+     - 1 at iteration 25
+     - n/a
+     - :doc:`top_closure`
    * - bench-w1
      - top
      - RTL bench

@@ -269,3 +269,20 @@ between ``u_merge.release_pending`` (register tree) and
 ``u_merge.release_buf`` (behind a gate on the macro tree, where the tree
 builder put its enable's gate). Detailed routing went on from this route;
 the misses are left to the extracted figures and the ECO stage.
+
+Detailed routing of top-f6 at 8 threads (peak 28.7 GB) went down as
+follows, by iteration:
+
+.. code-block:: none
+
+   23391  7237  5999  1245  797  520  404  266  257  210  47  27  18  18  7  2  2  2
+
+At the fifth iteration, 417 of the 520 violations lay in one 10 um window
+of the spine at (130, 210), just above the feed stage's region. The
+window holds the trunk buffers that the placement repair gave the feed
+bits for tile rows 2 and 3 (24 BUFx16f and 10 BUFx12f ``load_slew`` and
+11 BUFx16f ``wire`` buffers), 13 of the tree's BUFx12f and 61 hold
+buffers. The last two violations are M3 spacing. The trunks would be
+better built like the branches, with one deliberate buffer per tile row
+in the spine, spread over the row's height, instead of the repair's
+large drivers at the stage region's edge.

@@ -21,22 +21,21 @@ resets), [doc/units.rst](doc/units.rst) (internal interfaces),
 
 ## Status
 
-The design is **not signed off**. Neither level passes its sign-off run at
-the present RTL, and the top has not been routed since the RTL change below.
-Figures come from the runs named in the last column; runs/runs.rst gives
-each run's commit. The last run of each level:
+The design is **not signed off**. The tile's sign-off run leaves one open
+item, and the top has no sign-off run at the present RTL. Figures come from
+the runs named in the last column; runs/runs.rst gives each run's commit.
+The last run of each level:
 
-- tile-f7 (layout of commit c668797, RTL 7707259): SIGNOFF FAIL, 24 checks
-  passed. With the shift-mode budgets corrected in the SDC and the
-  configuration (commits 8209af2, a67526b), `--only sdc,slack` leaves one
-  setup miss of 46.9 ps from `tape_wr_ack` into the write queue's 664 slot
-  registers, and IR reads 0.302% against 0.3%.
-- top-f5 (commit 723f5ed, on tile-f7's views): RTL through the clock tree;
-  its global route ended with 77 overflowed cells after 60 extra iterations
-  (GRT-0116), in the port channels beside tiles 2 and 3
-  (runs/top_closure.rst).
-- tile-f6 and top-f4 (RTL 5a70239) are the last layouts that went through
-  the whole sign-off; tile-f6 passed, top-f4 failed five checks.
+- tile-f9 (commit eff51bf, RTL 566f2d4): SIGNOFF OPEN, 26 checks passed.
+  Setup +23.1 ps, hold +8.5 ps, IR 0.206%. Open: port skew of 64.3 ps
+  (limit 50) at the two registers on the ungated clock (runs/tile_full.rst).
+- top-f6 (commit afaafb0, on tile-f9's views): global routing clean after
+  20 and 18 extra iterations with the feed bus's buffer tree in the spine
+  (runs/top_closure.rst). On the final global route the flow read setup
+  -203.8 ps on the BIST write-data tree and hold -42.4 ps at the merge's
+  release registers. Detailed routing STATE_DR.
+- tile-f6 and top-f4 (RTL 5a70239) are the last top layout that went through
+  the whole sign-off; top-f4 failed five checks.
 
 RTL freeze was declared at 5a70239. The RTL changed after it at 7707259 for
 the reasons recorded in doc/design_review.rst (Review of the changes after
@@ -47,27 +46,28 @@ the write queue became a ring of slots, for the setup miss of tile-f7.
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Core clock, tile, sign-off (slow corner for setup, fast for hold) | no negative slack | setup +23.1 ps, hold +8.5 ps | tile-f9 |
-| Core clock, top, sign-off | no negative slack | not measured on top-f5; at the tree, feed external delay 413 to 475 ps against the tile's 450 ps budget (placement parasitics) | top-f5 |
-| Core clock, flat across both levels (`make flat-timing`) | no negative slack | not run on top-f5; top-f4 with tile-f6: setup -252.7 ps, hold -56.3 ps | top-f4 |
+| Core clock, top, sign-off | no negative slack | no sign-off run on top-f6; flow on its final global route: setup -203.8 ps (BIST write data), hold -42.4 ps | top-f6 |
+| Core clock, flat across both levels (`make flat-timing`) | no negative slack | not run on top-f6; top-f4 with tile-f6: setup -252.7 ps, hold -56.3 ps | top-f4 |
 | Input accepted, full-rate workload | at least 31.7 bytes per cycle | 32.000 bytes per cycle (RTL with the feed stage) | bench `+test=workload` |
 | Latency, result at tile port to first word at `out_data` | at most 8 cycles | 7 cycles (merge unit bench) | `make latency` |
 | Short streams of L bytes | at least L/(ceil(L/32)+6) bytes per cycle | met for L = 64, 100, 160, 200 | bench `+test=rate` |
-| Block aspect, outline goals | at most 1.3; die at most 90,340 and 5,015 um2 | 1.197 (274.698 x 328.86 um, 90,337 um2); tile 5,014.3 um2 | top-f5, tile-f7 |
-| Channels between tiles | at most 10 um | 8.1 um | top-f5 |
+| Block aspect, outline goals | at most 1.3; die at most 90,340 and 5,015 um2 | 1.197 (274.698 x 328.86 um, 90,337 um2); tile 5,014.3 um2 | top-f6, tile-f9 |
+| Channels between tiles | at most 10 um | 8.1 um | top-f6 |
 | Tile utilization at start | 60% | 60% of the synthesized area; 73.5% of the core after routing | tile-f9 |
-| SLVT share of cells | at most 35% | 0% (`make vt-share`) | tile-f6, top-f4 |
+| SLVT share of cells | at most 35% | 0% (`make vt-share`) | tile-f9, top-f4 |
 | Flops behind clock gates | at least 90% | tile 99.3%, top's own flops 90.9%, block 98.0% (`make gating-final`) | tile-f6, top-f4 |
-| Static IR drop at 1.25 x full-load power | 2.1% top, 0.3% tile | tile 0.302% VSS at the workload's power; top not routed since the floorplan fix (top-f4: 11.9% VSS in the rows inside the SRAMs' halo, now left out of the rows) | tile-f7, top-f4 |
+| Static IR drop at 1.25 x full-load power | 2.1% top, 0.3% tile | tile 0.206% VDD at the workload's power; top not signed off since the floorplan fix (top-f4: 11.9% VSS in the rows inside the SRAMs' halo, now left out of the rows) | tile-f9, top-f4 |
 | Idle and quarter-load standard-cell power | at most 15% and 40% of full load | idle 12.0%, quarter 34.7% of 63.7 mW (`make power-ratios`) | top-f4, tile-f6 |
-| Scan shift through every chain | every chain shifts | tile-f7 final: 5 chains PASS; top-f5 after the tree with tile-f7: all 47 chains PASS | tile-f7, top-f5 |
+| Scan shift through every chain | every chain shifts | tile-f9 final: 5 chains PASS; top-f5 after the tree with tile-f7: all 47 chains PASS | tile-f9, top-f5 |
 | Four-state reset check on netlists (`make fourstate-final`) | no control output unknown after reset | tile-f7 and top-f5: control outputs known, 25 of 47 `scan_out` unknown (chains ending at `$_SDFFCE_` flops); with the stitch fixed, PASS on both levels' placed netlists | tile-f7, top-f5, stitch trial |
 | Mutants caught (sign-off bars 85% and 70%) | pass | tile 90.0% and 95.0%; top 90.0% and 75.0% | tile-f9, `--only mutants` at 866f20f |
 | RTL coverage (bars 90% of lines and branches) | pass | tile run 100% and 100%; PASS in CI | tile-f7, `make test` |
-| Sign-off at both levels | SIGNOFF PASS | tile: SIGNOFF FAIL (slack, ir); top: not run on top-f5 | tile-f7 |
+| Sign-off at both levels | SIGNOFF PASS | tile: SIGNOFF OPEN (clocks: port skew 64.3 ps); top: not run on top-f6 | tile-f9 |
 
 Planned sizes. The plan estimated 24,000 cells for a tile and 16,000 for the
 top. The tile synthesizes to 19,351 cells and places 25,468 with its clock
-tree, hold and scan buffers, taps and end cells (tile-f7). The top
+tree, hold and scan buffers, taps and end cells (tile-f7; 18,111 and
+24,424 in tile-f9 with the ring write queue). The top
 synthesizes to about 41,000 cells, most of them the merge unit, so the top
 is larger than planned. Nothing was padded or cut to reach either figure.
 
@@ -79,36 +79,30 @@ with a faulty-SRAM BIST run), the four-state reset check on RTL, the merge
 latency bench, the constraints of both levels by mode, the tile's budgets
 from the top's measured paths, the integration notes (doc/integration.rst)
 with generated pin tables, the hand-off target and its check, and CI with
-coverage. CI passed on a clean clone of 566f2d4.
+coverage. CI passed on a clean clone of 7f131f8.
 
 Open, in the order they block sign-off:
 
-- Tile setup: in tile-f7, `tape_wr_ack` selected load or hold at all 664
-  slot registers of the write queue, and that fan-out missed by 46.9 ps at
-  a 570 ps budget. The queue is now a ring of four slots whose grant only
-  advances the head pointer (b7bb5ff: 5 endpoints, no gate enable; all
-  twelve bench runs pass). The tile has not been rebuilt with it.
-- Tile IR: 0.302% against 0.3% at the workload's power.
-- Top: top-f5's global route failed with 77 overflowed cells in the port
-  channels of tiles 2 and 3, where the buffers that the tiles' 60 ps input
-  limit calls for at every feed pin meet the tape SRAMs' read data. The
-  feed nets need upper layers and one buffer point per tile row, or the
-  tile a looser input slew.
-  The feed paths after the tree were 413 to 475 ps against the 450 ps
-  budget. Detailed routing, sign-off, flat timing, IR and power on the
-  rebuilt top are not measured.
-- Scan chains: three of the five tile chains and two top chains ended at
-  `$_SDFFCE_` flops, whose reset needs the enable, so 25 `scan_out` bits
-  stay unknown after reset. The stitch now ends chains at `$_SDFF_` and
-  `$_SDFFE_` flops only, and `make fourstate-final` passes (700 checks, 0
-  errors) on the netlists of both levels placed with it (trial variant
-  stitch of top-f5 and tile-f7). The next `make` redoes placement onward at
-  both levels.
-- Congestion in the south band and the spine: three kinds of placement
-  region for the splitter, dealer and merge made global placement diverge
-  (runs/top_route.rst, runs/top_closure.rst); none is in use.
-- Hand-off views, the three power figures and the IR map of the rebuilt
-  block, and release 1.0, wait for a signed-off top.
+- Top timing: on top-f6's final global route, setup -203.8 ps from
+  `u_mbist.bist_wbit` through the write-data muxes of all ten SRAMs (2,560
+  loads on BUFx2 stages), and hold -42.4 ps at `u_merge.release_buf`, whose
+  clock comes through a gate on the tree builder's macro tree about 170 ps
+  after its source register's (fast corner). The top's tree has delay
+  chains of up to 25 BUFx12 on both of its trees. The ECO stage
+  (`make flow-jtok-eco`, signed by signoff/jtok_eco.toml) has not been run
+  on top-f6.
+- Top detailed routing STATE_OPEN
+- Tile port skew: 64.3 ps against 50 ps at `feed_load` and `rst_q`, the
+  tile's two registers on the ungated clock. A fix changes the tile's tree
+  and so its views, and the top must then be rebuilt on them.
+- Flat timing, IR, power ratios, gating and four-state on the final
+  netlists of both levels, the hand-off views, the three power figures and
+  the IR map of the rebuilt block, and release 1.0 wait for a routed and
+  signed-off top.
+- Congestion regions for the splitter, dealer and merge: three kinds made
+  global placement diverge (runs/top_route.rst, runs/top_closure.rst) and
+  none is in use; the port channels' overflow was cured instead by the feed
+  tree.
 
 ## Tools
 
