@@ -33,7 +33,8 @@ The last run of each level:
   20 and 18 extra iterations with the feed bus's buffer tree in the spine
   (runs/top_closure.rst). On the final global route the flow read setup
   -203.8 ps on the BIST write-data tree and hold -42.4 ps at the merge's
-  release registers. Detailed routing STATE_DR.
+  release registers. Detailed routing went from 23,391 violations to 1 in
+  25 iterations and had not finished when the session ended.
 - tile-f6 and top-f4 (RTL 5a70239) are the last top layout that went through
   the whole sign-off; top-f4 failed five checks.
 
@@ -91,7 +92,10 @@ Open, in the order they block sign-off:
   chains of up to 25 BUFx12 on both of its trees. The ECO stage
   (`make flow-jtok-eco`, signed by signoff/jtok_eco.toml) has not been run
   on top-f6.
-- Top detailed routing STATE_OPEN
+- Top detailed routing: top-f6 had one violation left after 25
+  iterations. Most violations lay at the feed trunks' buffers just above the
+  feed stage, which should get deliberate buffers per tile row as the
+  branches have.
 - Tile port skew: 64.3 ps against 50 ps at `feed_load` and `rst_q`, the
   tile's two registers on the ungated clock. A fix changes the tile's tree
   and so its views, and the top must then be rebuilt on them.
