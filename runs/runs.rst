@@ -273,12 +273,12 @@ macros left out.
      - :doc:`tile_full`
    * - top-f6
      - top
-     - detailed route (see record)
-     - -203.8 (flow, final global route)
-     - -72.77
-     - -42.4 (flow, final global route)
+     - sign-off (partial, FAIL)
+     - -176.2
+     - see record
+     - -56.7
      - 0 (after 20 and 18 extra iterations)
-     - 1 at iteration 25
+     - 0
      - n/a
      - :doc:`top_closure`
    * - bench-w1

@@ -275,14 +275,68 @@ follows, by iteration:
 
 .. code-block:: none
 
-   23391  7237  5999  1245  797  520  404  266  257  210  47  27  18  18  7  2  2  2
+   23391  7237  5999  1245  797  520  404  266  257  210  47  27  18  18  7  2  2  2  1 ... 0
 
 At the fifth iteration, 417 of the 520 violations lay in one 10 um window
 of the spine at (130, 210), just above the feed stage's region. The
 window holds the trunk buffers that the placement repair gave the feed
 bits for tile rows 2 and 3 (24 BUFx16f and 10 BUFx12f ``load_slew`` and
 11 BUFx16f ``wire`` buffers), 13 of the tree's BUFx12f and 61 hold
-buffers. The last two violations are M3 spacing. The trunks would be
+buffers. The last violations were M3 spacing; routing ended clean after
+2 hours 45 minutes. The trunks would be
 better built like the branches, with one deliberate buffer per tile row
 in the spine, spread over the row's height, instead of the repair's
 large drivers at the stage region's edge.
+
+top-f6 sign-off
+---------------
+
+``signoff run signoff/jtok.toml -j 8 --record`` on top-f6, with tile-f9's
+views, was stopped at the end of the session after the checks below; drc,
+mutants, rtl and record had not reported (the run is partial):
+
+.. code-block:: none
+
+   FAIL  slack        setup/func/SS: -0.17622 ns, u_mbist.bist_wbit$_DFF_P_/QN to
+                      u_tape3.u_ram/wd_in[138]; 1143 of 18340 endpoints miss
+                      hold/func/FF: -0.056746 ns, u_merge.release_pending[0]$_SDFF_PN0_/QN to
+                      u_merge.release_buf[0]$_DFFE_PP_/D; 350 of 18250 endpoints miss
+   FAIL  electrical   slew/func/SS: 137 pins over; worst _54895_/C 0.5477 ns (at most 0.32)
+   FAIL  clocks       port_skew/func/SS/clk: 0.058994 ns (at most 0.05), u_merge.u_output.taken
+                      slew/func/TT: 94.48 ps (at most 60), u_ring.ring_out_valid; 28 of 6639 pins over
+   PASS  macros, ir, lvs, routing, power, gatesim, equiv, parasitics, corners,
+         crossings, grid, placement, structure, design, bench, coverage, sdc,
+         constrained, exceptions, size, lock
+
+* macros passes: the top is built on the views that sign-off reads.
+* ir: VDD 1.289% at ``u_stage1.u_ram``, VSS 1.393% at ``u_stage0.u_ram``,
+  at the workload's power (``make ir-picture``: 1.611% and 1.741% at 1.25
+  times). The rows inside the SRAMs' halo are gone, and the worst drop now
+  lies at the staging SRAMs, whose 4 mW each is an estimate. With the
+  tile's 0.206% the block reads about 2.0% at 1.25 times the power,
+  within 3%. Map: runs/jtok_ir_vss.png.
+* slack, setup: the BIST write-data bit fans out to 2,560 SRAM data pins
+  through BUFx2 stages of up to 24 loads (the flow SDC's fanout limit).
+  Those stages also carry the slew misses. A deliberate tree for this
+  net, like the feed tree, or a register per SRAM column, is the fix at
+  the cause; the ECO stage can upsize the stages as a stop-gap.
+* slack, hold: ``u_merge.release_buf`` is clocked through a gate that the
+  tree builder put on the macro tree, about 170 ps after its source
+  register on the register tree; the flow's hold repair stopped at it
+  (RSZ-0064).
+* clocks: port skew at one output register of the merge, and clock slew
+  at ring and core sinks, 28 pins.
+
+Own checks on the final databases: ``make scan-shift-top`` passes all 47
+chains, ``make fourstate-final`` passes on the final netlists of both
+levels, ``make gating-final`` gives 99.3% (tile) and 91.1% (top's own
+flops), ``make vt-share`` 0% SLVT, and ``make flat-timing`` fails:
+
+.. code-block:: none
+
+   FLAT func slow: FAIL, setup -178.7 ps (TNS -60235.9), hold -57.5 ps (TNS -7238.1)
+   FLAT func fast: FAIL, setup 245.3 ps, hold -56.7 ps (TNS -17714.7)
+   FLAT shift slow: FAIL, setup 608.7 ps, hold -30.0 ps (TNS -1245.9)
+   FLAT shift fast: FAIL, setup 746.5 ps, hold -56.7 ps (TNS -8473.7)
+
+``make power-ratios`` and ``make handoff`` were not completed.

@@ -10,7 +10,7 @@ start state and realigns the tapes into one output stream. Ten
 `fakeram7_64x256` SRAMs stage the input and hold the tiles' tapes; a register
 ring on its own 50 MHz clock gives access to status and memory BIST.
 
-![Routed top, jtok (run top-f4, before the feed stage)](runs/jtok_route.png)
+![Routed top, jtok (run top-f6)](runs/jtok_route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) with
 [doc/interface.rst](doc/interface.rst) (ports, tape format, ring registers,
@@ -22,19 +22,20 @@ resets), [doc/units.rst](doc/units.rst) (internal interfaces),
 ## Status
 
 The design is **not signed off**. The tile's sign-off run leaves one open
-item, and the top has no sign-off run at the present RTL. Figures come from
+item, and the top's misses timing, slew and clock skew. Figures come from
 the runs named in the last column; runs/runs.rst gives each run's commit.
 The last run of each level:
 
 - tile-f9 (commit eff51bf, RTL 566f2d4): SIGNOFF OPEN, 26 checks passed.
   Setup +23.1 ps, hold +8.5 ps, IR 0.206%. Open: port skew of 64.3 ps
   (limit 50) at the two registers on the ungated clock (runs/tile_full.rst).
-- top-f6 (commit afaafb0, on tile-f9's views): global routing clean after
-  20 and 18 extra iterations with the feed bus's buffer tree in the spine
-  (runs/top_closure.rst). On the final global route the flow read setup
-  -203.8 ps on the BIST write-data tree and hold -42.4 ps at the merge's
-  release registers. Detailed routing went from 23,391 violations to 1 in
-  25 iterations and had not finished when the session ended.
+- top-f6 (commit afaafb0, on tile-f9's views): routed clean; global
+  routing clean after 20 and 18 extra iterations with the feed bus's buffer
+  tree in the spine (runs/top_closure.rst). Its sign-off run (partial, see
+  below) fails slack, electrical and clocks: setup -176.2 ps on the BIST
+  write-data tree, hold -56.7 ps at the merge's release registers, 137 slew
+  misses on the same tree, port skew 59.0 ps and clock slew 94.5 ps. IR
+  1.39% (VSS) at the workload's power, within the top's 2.1%.
 - tile-f6 and top-f4 (RTL 5a70239) are the last top layout that went through
   the whole sign-off; top-f4 failed five checks.
 
@@ -47,23 +48,23 @@ the write queue became a ring of slots, for the setup miss of tile-f7.
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Core clock, tile, sign-off (slow corner for setup, fast for hold) | no negative slack | setup +23.1 ps, hold +8.5 ps | tile-f9 |
-| Core clock, top, sign-off | no negative slack | no sign-off run on top-f6; flow on its final global route: setup -203.8 ps (BIST write data), hold -42.4 ps | top-f6 |
-| Core clock, flat across both levels (`make flat-timing`) | no negative slack | not run on top-f6; top-f4 with tile-f6: setup -252.7 ps, hold -56.3 ps | top-f4 |
+| Core clock, top, sign-off | no negative slack | setup -176.2 ps (BIST write data to the SRAMs, 1,143 endpoints), hold -56.7 ps (merge release registers, 350 endpoints) | top-f6 |
+| Core clock, flat across both levels (`make flat-timing`) | no negative slack | functional: setup -178.7 ps, hold -57.5 ps (slow) and -56.7 ps (fast); shift: hold -30.0 and -56.7 ps | top-f6, tile-f9 |
 | Input accepted, full-rate workload | at least 31.7 bytes per cycle | 32.000 bytes per cycle (RTL with the feed stage) | bench `+test=workload` |
 | Latency, result at tile port to first word at `out_data` | at most 8 cycles | 7 cycles (merge unit bench) | `make latency` |
 | Short streams of L bytes | at least L/(ceil(L/32)+6) bytes per cycle | met for L = 64, 100, 160, 200 | bench `+test=rate` |
 | Block aspect, outline goals | at most 1.3; die at most 90,340 and 5,015 um2 | 1.197 (274.698 x 328.86 um, 90,337 um2); tile 5,014.3 um2 | top-f6, tile-f9 |
 | Channels between tiles | at most 10 um | 8.1 um | top-f6 |
 | Tile utilization at start | 60% | 60% of the synthesized area; 73.5% of the core after routing | tile-f9 |
-| SLVT share of cells | at most 35% | 0% (`make vt-share`) | tile-f9, top-f4 |
-| Flops behind clock gates | at least 90% | tile 99.3%, top's own flops 90.9%, block 98.0% (`make gating-final`) | tile-f6, top-f4 |
-| Static IR drop at 1.25 x full-load power | 2.1% top, 0.3% tile | tile 0.206% VDD at the workload's power; top not signed off since the floorplan fix (top-f4: 11.9% VSS in the rows inside the SRAMs' halo, now left out of the rows) | tile-f9, top-f4 |
+| SLVT share of cells | at most 35% | 0% (`make vt-share`) | tile-f9, top-f6 |
+| Flops behind clock gates | at least 90% | tile 99.3%, top's own flops 91.1% (`make gating-final`) | tile-f9, top-f6 |
+| Static IR drop at 1.25 x full-load power | 2.1% top, 0.3% tile | top 1.39% VSS at the workload's power, 1.74% at 1.25 times (at `u_stage0.u_ram`); tile 0.206% VDD; block about 2.0% at 1.25 times (runs/jtok_ir_vss.png) | top-f6, tile-f9 |
 | Idle and quarter-load standard-cell power | at most 15% and 40% of full load | idle 12.0%, quarter 34.7% of 63.7 mW (`make power-ratios`) | top-f4, tile-f6 |
-| Scan shift through every chain | every chain shifts | tile-f9 final: 5 chains PASS; top-f5 after the tree with tile-f7: all 47 chains PASS | tile-f9, top-f5 |
-| Four-state reset check on netlists (`make fourstate-final`) | no control output unknown after reset | tile-f7 and top-f5: control outputs known, 25 of 47 `scan_out` unknown (chains ending at `$_SDFFCE_` flops); with the stitch fixed, PASS on both levels' placed netlists | tile-f7, top-f5, stitch trial |
+| Scan shift through every chain | every chain shifts | final netlists: tile 5 chains and top 47 chains PASS | tile-f9, top-f6 |
+| Four-state reset check on netlists (`make fourstate-final`) | no control output unknown after reset | PASS on the final netlists of both levels | tile-f9, top-f6 |
 | Mutants caught (sign-off bars 85% and 70%) | pass | tile 90.0% and 95.0%; top 90.0% and 75.0% | tile-f9, `--only mutants` at 866f20f |
 | RTL coverage (bars 90% of lines and branches) | pass | tile run 100% and 100%; PASS in CI | tile-f7, `make test` |
-| Sign-off at both levels | SIGNOFF PASS | tile: SIGNOFF OPEN (clocks: port skew 64.3 ps); top: not run on top-f6 | tile-f9 |
+| Sign-off at both levels | SIGNOFF PASS | tile: SIGNOFF OPEN (clocks: port skew 64.3 ps); top: slack, electrical and clocks fail | tile-f9, top-f6 |
 
 Planned sizes. The plan estimated 24,000 cells for a tile and 16,000 for the
 top. The tile synthesizes to 19,351 cells and places 25,468 with its clock
@@ -84,25 +85,22 @@ coverage. CI passed on a clean clone of 7f131f8.
 
 Open, in the order they block sign-off:
 
-- Top timing: on top-f6's final global route, setup -203.8 ps from
-  `u_mbist.bist_wbit` through the write-data muxes of all ten SRAMs (2,560
-  loads on BUFx2 stages), and hold -42.4 ps at `u_merge.release_buf`, whose
-  clock comes through a gate on the tree builder's macro tree about 170 ps
-  after its source register's (fast corner). The top's tree has delay
-  chains of up to 25 BUFx12 on both of its trees. The ECO stage
-  (`make flow-jtok-eco`, signed by signoff/jtok_eco.toml) has not been run
-  on top-f6.
-- Top detailed routing: top-f6 had one violation left after 25
-  iterations. Most violations lay at the feed trunks' buffers just above the
-  feed stage, which should get deliberate buffers per tile row as the
-  branches have.
+- Top timing: setup -176.2 ps from `u_mbist.bist_wbit` through the
+  write-data muxes of all ten SRAMs (2,560 loads on BUFx2 stages, which
+  also carry the 137 slew misses), and hold -56.7 ps at
+  `u_merge.release_buf`, whose clock comes through a gate on the tree
+  builder's macro tree about 170 ps after its source register's. The
+  top's tree has delay chains of up to 25 BUFx12 on both of its trees. The
+  ECO stage (`make flow-jtok-eco`, signed by signoff/jtok_eco.toml) has
+  not been run on top-f6.
+- Top clocks: port skew 59.0 ps at `u_merge.u_output.taken` and clock
+  slew 94.5 ps at 28 ring and core pins.
 - Tile port skew: 64.3 ps against 50 ps at `feed_load` and `rst_q`, the
   tile's two registers on the ungated clock. A fix changes the tile's tree
   and so its views, and the top must then be rebuilt on them.
-- Flat timing, IR, power ratios, gating and four-state on the final
-  netlists of both levels, the hand-off views, the three power figures and
-  the IR map of the rebuilt block, and release 1.0 wait for a routed and
-  signed-off top.
+- Flat timing fails on the same paths as the top's sign-off. The power
+  ratios, the three power figures and `make handoff` were not run on
+  top-f6, and no release was made.
 - Congestion regions for the splitter, dealer and merge: three kinds made
   global placement diverge (runs/top_route.rst, runs/top_closure.rst) and
   none is in use; the port channels' overflow was cured instead by the feed
