@@ -273,13 +273,13 @@ macros left out.
      - :doc:`tile_full`
    * - top-f6
      - top
-     - sign-off (partial, FAIL)
+     - sign-off (FAIL)
      - -176.2
-     - see record
+     - -58.35
      - -56.7
      - 0 (after 20 and 18 extra iterations)
      - 0
-     - n/a
+     - 7,422 (cells)
      - :doc:`top_closure`
    * - bench-w1
      - top

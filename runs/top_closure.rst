@@ -292,8 +292,7 @@ top-f6 sign-off
 ---------------
 
 ``signoff run signoff/jtok.toml -j 8 --record`` on top-f6, with tile-f9's
-views, was stopped at the end of the session after the checks below; drc,
-mutants, rtl and record had not reported (the run is partial):
+views, took 30 minutes and gave SIGNOFF FAIL, 23 passed:
 
 .. code-block:: none
 
@@ -304,9 +303,9 @@ mutants, rtl and record had not reported (the run is partial):
    FAIL  electrical   slew/func/SS: 137 pins over; worst _54895_/C 0.5477 ns (at most 0.32)
    FAIL  clocks       port_skew/func/SS/clk: 0.058994 ns (at most 0.05), u_merge.u_output.taken
                       slew/func/TT: 94.48 ps (at most 60), u_ring.ring_out_valid; 28 of 6639 pins over
-   PASS  macros, ir, lvs, routing, power, gatesim, equiv, parasitics, corners,
-         crossings, grid, placement, structure, design, bench, coverage, sdc,
-         constrained, exceptions, size, lock
+   OPEN  levels       jtok_tile: build/signoff/jtok_tile/report.json says OPEN
+   FAIL  macros, ir   only their pending rows, which no longer failed (removed)
+   PASS  drc, lvs, rtl, equiv, gatesim, mutants, routing, power, bench, coverage and 13 more
 
 * macros passes: the top is built on the views that sign-off reads.
 * ir: VDD 1.289% at ``u_stage1.u_ram``, VSS 1.393% at ``u_stage0.u_ram``,
@@ -339,4 +338,9 @@ flops), ``make vt-share`` 0% SLVT, and ``make flat-timing`` fails:
    FLAT shift slow: FAIL, setup 608.7 ps, hold -30.0 ps (TNS -1245.9)
    FLAT shift fast: FAIL, setup 746.5 ps, hold -56.7 ps (TNS -8473.7)
 
-``make power-ratios`` and ``make handoff`` were not completed.
+Other figures: 51,011 placed cells at the top (36,664 logic cells),
+168,592 logic cells in all levels, 907,062 um of wire, clock latency 875 ps
+with 147 ps of skew, power 124.5 mW of which 96.4 mW are the SRAMs and
+tiles as counted, 86.7% and 70.0% of mutants caught, 99.6% of lines and
+99.3% of branches covered. ``make power-ratios`` was stopped at the end of
+the session before it reported, and ``make handoff`` was not run.

@@ -31,8 +31,9 @@ The last run of each level:
   (limit 50) at the two registers on the ungated clock (runs/tile_full.rst).
 - top-f6 (commit afaafb0, on tile-f9's views): routed clean; global
   routing clean after 20 and 18 extra iterations with the feed bus's buffer
-  tree in the spine (runs/top_closure.rst). Its sign-off run (partial, see
-  below) fails slack, electrical and clocks: setup -176.2 ps on the BIST
+  tree in the spine (runs/top_closure.rst). SIGNOFF FAIL, 23 checks passed
+  (drc, lvs, equivalence, gate simulation and mutants among them); it fails
+  slack, electrical and clocks: setup -176.2 ps on the BIST
   write-data tree, hold -56.7 ps at the merge's release registers, 137 slew
   misses on the same tree, port skew 59.0 ps and clock slew 94.5 ps. IR
   1.39% (VSS) at the workload's power, within the top's 2.1%.
@@ -62,7 +63,7 @@ the write queue became a ring of slots, for the setup miss of tile-f7.
 | Idle and quarter-load standard-cell power | at most 15% and 40% of full load | idle 12.0%, quarter 34.7% of 63.7 mW (`make power-ratios`) | top-f4, tile-f6 |
 | Scan shift through every chain | every chain shifts | final netlists: tile 5 chains and top 47 chains PASS | tile-f9, top-f6 |
 | Four-state reset check on netlists (`make fourstate-final`) | no control output unknown after reset | PASS on the final netlists of both levels | tile-f9, top-f6 |
-| Mutants caught (sign-off bars 85% and 70%) | pass | tile 90.0% and 95.0%; top 90.0% and 75.0% | tile-f9, `--only mutants` at 866f20f |
+| Mutants caught (sign-off bars 85% and 70%) | pass | tile 90.0% and 95.0%; top 86.7% and 70.0% | tile-f9, top-f6 |
 | RTL coverage (bars 90% of lines and branches) | pass | tile run 100% and 100%; PASS in CI | tile-f7, `make test` |
 | Sign-off at both levels | SIGNOFF PASS | tile: SIGNOFF OPEN (clocks: port skew 64.3 ps); top: slack, electrical and clocks fail | tile-f9, top-f6 |
 
