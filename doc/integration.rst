@@ -482,10 +482,13 @@ The activity comes from a simulation without cell delays, so glitch power is
 left out. The block's standard cells draw 12.0% of full load when idle and
 34.7% at quarter load.
 
-The full-load IR map of top-f4 (``make ir-picture``, ``build/power/ir_VDD.png``
-and ``ir_VSS.png``) shows a worst drop of 7.98% on ``VDD`` and 11.92% on
-``VSS`` at the workload's power, all of it in rows inside the SRAMs' 1 um
-halo. The tile's own drop is 0.230% (tile-f6).
+The full-load IR map of top-f6 (``make ir-picture``, committed as
+runs/jtok_ir_vss.png) shows a worst drop of 1.289% on ``VDD`` at
+``u_stage1.u_ram`` and 1.393% on ``VSS`` at ``u_stage0.u_ram`` at the
+workload's power, 1.611% and 1.741% at 1.25 times that power. The tile's
+own drop is 0.206% (tile-f9), so the block reads about 2.0% per rail at 1.25
+times the power, against 3%. The worst points lie at the staging SRAMs,
+whose 4 mW each is an estimate.
 
 Estimates
 ---------
