@@ -82,7 +82,7 @@ with a faulty-SRAM BIST run), the four-state reset check on RTL, the merge
 latency bench, the constraints of both levels by mode, the tile's budgets
 from the top's measured paths, the integration notes (doc/integration.rst)
 with generated pin tables, the hand-off target and its check, and CI with
-coverage. CI passed on a clean clone of 7f131f8.
+coverage. CI passed on a clean clone of 10af140.
 
 Open, in the order they block sign-off:
 
