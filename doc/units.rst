@@ -124,7 +124,7 @@ BIST broadcast, common to both wrappers (from ``jtok_mbist``, all registered):
      - BIST owns the SRAM; functional requests are ignored.
    * - ``bist_ce``, ``bist_we``, ``bist_addr[5:0]``, ``bist_wbit``
      - in
-     - BIST access; the write word is ``bist_wbit`` in every bit.
+     - BIST access; the write word is ``bist_wbit`` in every bit. The controller drives each wrapper's ``bist_wbit`` from a register of its own (``u_mbist.g_wbit[m]``, with m = 0 and 1 for the staging SRAMs and 2 + n for tape n, as for ``fail[m]``), so that no register fans out to more than one SRAM's 256 write-data inputs.
    * - ``bist_check``, ``bist_expect``
      - in
      - Compare the read word returned in this cycle (from the access one cycle earlier) with ``bist_expect`` in every bit. Sixteen 16-bit groups are registered first, so ``bist_fail`` sets one cycle later, and the controller waits one more cycle after the last read before it samples the flags.

@@ -6,9 +6,10 @@ FLOW_LEVELS := jtok_tile jtok
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # Thread counts are pinned per level, since runs repeat exactly only at a
-# fixed count: 8 for the top, 6 for the tile, so that a tile run beside a
-# top run stays within the machine's 15 cores.
-FLOW_THREADS.jtok := 8
+# fixed count: 12 for the top, 6 for the tile. The top runs alone: its
+# detailed routing took 2 h 45 min at 8 threads (top-f6) and peaked at
+# 29 GB of the machine's 48.
+FLOW_THREADS.jtok := 12
 FLOW_THREADS.jtok_tile := 6
 
 # $(1) level, $(2) flow variant (base unless given)

@@ -17,10 +17,23 @@ work=build/flow/$level
 stamps=$work/stamps/$variant
 results=$work/results/asap7/$level/$variant
 
+level_rtl() {
+  printf '.PHONY: level_rtl\ninclude flow/%s/config.mk\nlevel_rtl:\n\t@ls $(VERILOG_FILES)\n' "$1" |
+    DESIGN_CONFIG=$PWD/flow/$1/config.mk make --no-print-directory -s -f - level_rtl > "$work/rtl_files"
+  if [ ! -s "$work/rtl_files" ]; then
+    echo "stage_stamps: no RTL files listed for $1" >&2
+    exit 1
+  fi
+  cat "$work/rtl_files"
+}
+
 stage_inputs() {
   case $1 in
     synth)
-      ls rtl/*.sv flow/common/synth.tcl flow/$level/config.mk flow/flow.mk
+      # the level's own RTL, as its configuration lists it, so that a change
+      # in the top's RTL does not redo the tile
+      level_rtl $level
+      ls flow/common/synth.tcl flow/$level/config.mk flow/flow.mk
       if [ "$level" = jtok ]; then
         ls constraints/jtok_func.sdc constraints/jtok_flow.sdc build/views/jtok_tile.lef build/views/jtok_tile_*.lib
       else
@@ -34,7 +47,7 @@ stage_inputs() {
       ls flow/common/scan_stitch.tcl
       ;;
     cts)
-      ls flow/common/pre_cts.tcl flow/common/post_cts.tcl
+      ls flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/jtok/clock_fix.tcl
       if [ "$level" = jtok ]; then
         ls flow/jtok/sram_clock.tcl
       fi

@@ -97,7 +97,7 @@ module jtok (
   logic       bist_ce;
   logic       bist_we;
   logic [5:0] bist_addr;
-  logic       bist_wbit;
+  logic [9:0] bist_wbit;
   logic       bist_check;
   logic       bist_expect;
   logic       bist_clear;
@@ -116,7 +116,7 @@ module jtok (
     .bist_ce     (bist_ce),
     .bist_we     (bist_we),
     .bist_addr   (bist_addr),
-    .bist_wbit   (bist_wbit),
+    .bist_wbit   (bist_wbit[0]),
     .bist_check  (bist_check),
     .bist_expect (bist_expect),
     .bist_clear  (bist_clear),
@@ -137,7 +137,7 @@ module jtok (
     .bist_ce     (bist_ce),
     .bist_we     (bist_we),
     .bist_addr   (bist_addr),
-    .bist_wbit   (bist_wbit),
+    .bist_wbit   (bist_wbit[1]),
     .bist_check  (bist_check),
     .bist_expect (bist_expect),
     .bist_clear  (bist_clear),
@@ -260,7 +260,7 @@ module jtok (
     .bist_ce        (bist_ce),
     .bist_we        (bist_we),
     .bist_addr      (bist_addr),
-    .bist_wbit      (bist_wbit),
+    .bist_wbit      (bist_wbit[2]),
     .bist_check     (bist_check),
     .bist_expect    (bist_expect),
     .bist_clear     (bist_clear),
@@ -288,7 +288,7 @@ module jtok (
     .bist_ce        (bist_ce),
     .bist_we        (bist_we),
     .bist_addr      (bist_addr),
-    .bist_wbit      (bist_wbit),
+    .bist_wbit      (bist_wbit[3]),
     .bist_check     (bist_check),
     .bist_expect    (bist_expect),
     .bist_clear     (bist_clear),
@@ -316,7 +316,7 @@ module jtok (
     .bist_ce        (bist_ce),
     .bist_we        (bist_we),
     .bist_addr      (bist_addr),
-    .bist_wbit      (bist_wbit),
+    .bist_wbit      (bist_wbit[4]),
     .bist_check     (bist_check),
     .bist_expect    (bist_expect),
     .bist_clear     (bist_clear),
@@ -344,7 +344,7 @@ module jtok (
     .bist_ce        (bist_ce),
     .bist_we        (bist_we),
     .bist_addr      (bist_addr),
-    .bist_wbit      (bist_wbit),
+    .bist_wbit      (bist_wbit[5]),
     .bist_check     (bist_check),
     .bist_expect    (bist_expect),
     .bist_clear     (bist_clear),
@@ -372,7 +372,7 @@ module jtok (
     .bist_ce        (bist_ce),
     .bist_we        (bist_we),
     .bist_addr      (bist_addr),
-    .bist_wbit      (bist_wbit),
+    .bist_wbit      (bist_wbit[6]),
     .bist_check     (bist_check),
     .bist_expect    (bist_expect),
     .bist_clear     (bist_clear),
@@ -400,7 +400,7 @@ module jtok (
     .bist_ce        (bist_ce),
     .bist_we        (bist_we),
     .bist_addr      (bist_addr),
-    .bist_wbit      (bist_wbit),
+    .bist_wbit      (bist_wbit[7]),
     .bist_check     (bist_check),
     .bist_expect    (bist_expect),
     .bist_clear     (bist_clear),
@@ -428,7 +428,7 @@ module jtok (
     .bist_ce        (bist_ce),
     .bist_we        (bist_we),
     .bist_addr      (bist_addr),
-    .bist_wbit      (bist_wbit),
+    .bist_wbit      (bist_wbit[8]),
     .bist_check     (bist_check),
     .bist_expect    (bist_expect),
     .bist_clear     (bist_clear),
@@ -456,7 +456,7 @@ module jtok (
     .bist_ce        (bist_ce),
     .bist_we        (bist_we),
     .bist_addr      (bist_addr),
-    .bist_wbit      (bist_wbit),
+    .bist_wbit      (bist_wbit[9]),
     .bist_check     (bist_check),
     .bist_expect    (bist_expect),
     .bist_clear     (bist_clear),

@@ -7,7 +7,7 @@ module jtok_mbist (
   output logic       bist_ce,
   output logic       bist_we,
   output logic [5:0] bist_addr,
-  output logic       bist_wbit,
+  output logic [9:0] bist_wbit,
   output logic       bist_check,
   output logic       bist_expect,
   output logic       bist_clear,
@@ -162,8 +162,20 @@ module jtok_mbist (
 
   always_ff @(posedge clk) begin
     bist_addr <= address;
-    bist_wbit <= element[0];
     expect_issued <= !element[0];
+  end
+
+  // write data, one register for each memory
+  // Every wrapper repeats its bit into all 256 write-data inputs of its SRAM.
+  // One shared register would drive all 2,560 of them across the block, so
+  // each memory has a copy of its own that placement puts beside it. The
+  // copies are equal, and keep stops synthesis from merging them.
+  for (genvar m = 0; m < 10; m++) begin : g_wbit
+    (* keep *) logic wbit;
+    (* keep *) always_ff @(posedge clk) begin
+      wbit <= element[0];
+    end
+    assign bist_wbit[m] = wbit;
   end
 
   always_ff @(posedge clk) begin

@@ -11,6 +11,13 @@ source $::env(JTOK_FLOW_SDC)
 # hold repair from the functional SDC.
 estimate_parasitics -placement
 
+# Wide leaves and the balance between the register tree and the gated tree
+# are corrected (flow/jtok/clock_fix.tcl) before timing is repaired.
+if {[info exists ::env(JTOK_CLOCK_LEAF_SPAN)]} {
+  set jtok_clock_parasitics -placement
+  source $::env(JTOK_ROOT)/flow/jtok/clock_fix.tcl
+}
+
 # With the tree's skew on this tile, hold repair can stop at the resizer's
 # buffer limit (RSZ-0060). The flow then goes on with the buffers inserted
 # so far, and the misses that remain are read at sign-off.

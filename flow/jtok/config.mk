@@ -102,7 +102,9 @@ export PRE_CTS_TCL = $(JTOK_ROOT)/flow/common/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(JTOK_ROOT)/flow/common/post_cts.tcl
 export JTOK_FLOW_SDC = $(JTOK_ROOT)/constraints/jtok_flow.sdc
-export HOLD_SLACK_MARGIN = 10
+# Sign-off read hold 14 ps worse than the flow's global route on top-f6
+# (-56.7 against -42.4 ps at the fast corner), so the top repairs to 20 ps.
+export HOLD_SLACK_MARGIN = 20
 # SRAM clock gates move up their delay chains by six buffers, which clocks
 # the SRAMs about 86 ps earlier at the fast corner and 146 ps at the slow
 # one (flow/jtok/sram_clock.tcl). Global routing found hold misses of up to
@@ -113,12 +115,15 @@ export JTOK_SRAM_CLOCK_STAGES = 6
 # The placed top cleared the port channels' overflow only in the router's
 # extra iterations (top-g5), so the top allows twice the flow's 30.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
-# The repair after global routing spent over 25 minutes on the last hold
-# endpoints (top-f1) after the tree's repair had met hold at 10 ps of
-# margin on placement parasitics, so the top goes on without it and its
-# remaining misses are read at sign-off.
+# The flow's own repair after global routing is replaced by the top's hook,
+# which corrects the clock tree first and then repairs slew, setup and hold
+# before it routes the whole design again (flow/jtok/grt_repair.tcl).
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(JTOK_ROOT)/flow/jtok/grt_repair.tcl
+# Leaves wider than 45 um are split into groups of at most 30 um, the
+# tree builder's own cluster diameter (flow/jtok/grt_clock.tcl).
+export JTOK_CLOCK_LEAF_SPAN = 45
+export JTOK_CLOCK_LEAF_GROUP = 30
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(JTOK_ROOT)/flow/jtok/final_report.tcl

@@ -1,13 +1,18 @@
-# design and setup repair on global-route parasitics
+# clock corrections, design, setup and hold repair on global-route
+# parasitics
 # Without design repair here, top-f4 reached sign-off with 341 slew and 4
 # capacitance misses (533 ps, 96 fF) on placement buffers of the feed and
 # tape buses, whose routed wires were longer than the placement estimate.
 # Global routing also read the long buses up to 170 ps slower than that
 # estimate (top-f3), so setup is repaired again after the slew repair.
-# Hold is not repaired here: at this stage it ran 25 minutes without
-# converging (top-f1); the tree's repair meets it on placement parasitics
-# with a margin, and the routed database's ECO stage takes what is left.
+# Hold is repaired here too. top-f6 met hold after the tree on placement
+# parasitics, but its global route read -42.4 ps at the fast corner and
+# sign-off -56.7 ps (350 endpoints), where the routed clock wires moved the
+# two trees apart. (In top-f1 hold repair at this stage ran 25 minutes
+# without converging, against 4,703 hold buffers from the tree's repair.)
 estimate_parasitics -global_routing
+set jtok_clock_parasitics -global_routing
+source $::env(JTOK_ROOT)/flow/jtok/clock_fix.tcl
 
 # The feed tree's branches (flow/jtok/feed_tree.tcl) are opened to repair
 # again, so that a branch whose routed wire still misses the tile's slew
@@ -23,6 +28,7 @@ utl::info FLW 946 "feed tree: $feed_branches branches opened to repair"
 
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 3000 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 
 # The repairs' buffers reopen overflow that the first route cleared only in

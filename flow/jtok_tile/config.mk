@@ -59,6 +59,14 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(JTOK_ROOT)/flow/common/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(JTOK_ROOT)/flow/common/post_cts.tcl
+# The tree builder put feed_load and rst_q, the tile's two registers on the
+# ungated clock, on a register tree of their own behind 19 delay buffers,
+# and clocked them 64.3 ps after the port registers' mean at the slow corner
+# (tile-f9, port skew limit 50 ps). flow/jtok/clock_fix.tcl moves that
+# tree's root up its chain until it agrees with the gated tree, and splits
+# leaves wider than 45 um, as at the top.
+export JTOK_CLOCK_LEAF_SPAN = 45
+export JTOK_CLOCK_LEAF_GROUP = 30
 export JTOK_FLOW_SDC = $(JTOK_ROOT)/constraints/jtok_tile_flow.sdc
 # Sign-off read hold 14 ps below the flow at one endpoint (tile-f5), so
 # the tile repairs hold to 20 ps.
