@@ -58,6 +58,22 @@ fourstate:
 	timeout 300 vvp -n $(FOURSTATE_DIR)/sim | tee $(FOURSTATE_DIR)/run.log
 	grep -qx "FOURSTATE PASS" $(FOURSTATE_DIR)/run.log
 
+# The hand-off check passes on a folder with every view and fails, naming
+# both, once one view is emptied and another removed.
+HANDOFF_PROBE := build/handoff_probe
+.PHONY: handoff-check-probe
+handoff-check-probe:
+	rm -rf $(HANDOFF_PROBE) && mkdir -p $(HANDOFF_PROBE)/jtok_tile $(HANDOFF_PROBE)/jtok
+	! flow/handoff_check.sh $(HANDOFF_PROBE) > $(HANDOFF_PROBE)/empty.log
+	sed -n 's/^handoff: missing //p' $(HANDOFF_PROBE)/empty.log | while read -r view; do echo view > $(HANDOFF_PROBE)/$$view; done
+	flow/handoff_check.sh $(HANDOFF_PROBE)
+	: > $(HANDOFF_PROBE)/jtok/jtok_fast.lib
+	rm $(HANDOFF_PROBE)/jtok_tile/jtok_tile_pg.v
+	! flow/handoff_check.sh $(HANDOFF_PROBE) > $(HANDOFF_PROBE)/bad.log
+	cat $(HANDOFF_PROBE)/bad.log
+	grep -qx "handoff: empty jtok/jtok_fast.lib" $(HANDOFF_PROBE)/bad.log
+	grep -qx "handoff: missing jtok_tile/jtok_tile_pg.v" $(HANDOFF_PROBE)/bad.log
+
 # sign-off in CI
 # The bench and mutants run beside the flow checks; each has its own folder.
 
@@ -80,13 +96,13 @@ flow-checks: early-tile early-top gating-tile
 
 # The flow's own make must run without a jobserver, so the two groups run
 # side by side from the shell rather than under make -j.
-test: model-test fourstate latency
+test: model-test fourstate latency handoff-check-probe
 	$(MAKE) signoff-quick & quick=$$!; \
 	$(MAKE) flow-checks; flow=$$?; \
 	wait $$quick; signoff=$$?; \
 	test $$flow -eq 0 && test $$signoff -eq 0
-	@echo "make test: model, fourstate, latency, signoff, tile flow, top synthesis"
-	@echo "6 passed, 0 failed"
+	@echo "make test: model, fourstate, latency, hand-off check probe, signoff, tile flow, top synthesis"
+	@echo "7 passed, 0 failed"
 
 ci: test
 

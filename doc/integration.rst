@@ -554,11 +554,11 @@ every view below that is missing or empty.
    * - Netlist with power pins
      - ``jtok_tile/jtok_tile_pg.v``
      - ``jtok/jtok_pg.v``
-     - not yet collected
+     - ``make handoff`` (``flow/write_pg_netlist.tcl`` on ``6_final.odb``)
    * - SPEF, slow, typical and fast
      - ``jtok_tile/jtok_tile_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - ``jtok/jtok_slow.spef``, ``_typical.spef``, ``_fast.spef``
-     - ``make flow-LEVEL-finish`` writes one ``6_final.spef``, which the hand-off collects once
+     - each level's sign-off run (``build/signoff/LEVEL/parasitics/SS.spef``, ``TT.spef``, ``FF.spef``)
    * - SDC, functional and shift
      - ``jtok_tile/jtok_tile_func.sdc``, ``_shift.sdc``
      - ``jtok/jtok_func.sdc``, ``_shift.sdc``

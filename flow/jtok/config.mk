@@ -102,9 +102,12 @@ export PRE_CTS_TCL = $(JTOK_ROOT)/flow/common/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(JTOK_ROOT)/flow/common/post_cts.tcl
 export JTOK_FLOW_SDC = $(JTOK_ROOT)/constraints/jtok_flow.sdc
-# Sign-off read hold 14 ps worse than the flow's global route on top-f6
-# (-56.7 against -42.4 ps at the fast corner), so the top repairs to 20 ps.
-export HOLD_SLACK_MARGIN = 20
+# Hold is repaired to 10 ps after the tree and again after global routing.
+# A margin of 20 ps (trial top-t7) put 12,139 hold buffers in after the
+# tree, against 2,021 at 10 ps (trialC), many of them on the SRAM write
+# data in the port channels, and the first global route then still had 736
+# overflowed cells after 25 extra iterations there.
+export HOLD_SLACK_MARGIN = 10
 # SRAM clock gates move up their delay chains by six buffers, which clocks
 # the SRAMs about 86 ps earlier at the fast corner and 146 ps at the slow
 # one (flow/jtok/sram_clock.tcl). Global routing found hold misses of up to

@@ -28,7 +28,13 @@ utl::info FLW 946 "feed tree: $feed_branches branches opened to repair"
 
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 3000 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# At most 3% of the instances as hold buffers: after the tree's repair the
+# misses here are the few hundred endpoints whose clocks the routed wires
+# moved. Should the limit stop it (RSZ-0060), the flow goes on with what it
+# inserted and sign-off reads the rest.
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 3 -verbose} message]} {
+  puts "grt_repair: hold repair stopped: $message"
+}
 detailed_placement
 
 # The repairs' buffers reopen overflow that the first route cleared only in
