@@ -344,3 +344,57 @@ with 147 ps of skew, power 124.5 mW of which 96.4 mW are the SRAMs and
 tiles as counted, 86.7% and 70.0% of mutants caught, 99.6% of lines and
 99.3% of branches covered. ``make power-ratios`` was stopped at the end of
 the session before it reported, and ``make handoff`` was not run.
+
+Root causes of the top-f6 misses, and trial top-t7
+--------------------------------------------------
+
+Three of top-f6's sign-off misses share causes that the run's reports show:
+
+* The BIST write-data bit was one register, ``u_mbist.bist_wbit``, for all
+  2,560 SRAM write-data inputs. The RTL now gives each wrapper a register
+  of its own (``u_mbist.g_wbit[m]``, kept from merging; commit fb0de94).
+  Synthesis keeps all ten, and the top's draw of mutants on this RTL caught
+  90% of all and 75% of control mutants (``signoff run ... --only
+  lock,design,bench,coverage,mutants``, all five PASS).
+* The tree builder gives the top's clk two trees: the tiles and every clock
+  gate on one, the ungated registers (root ``clkbuf_regs_0_clk``) on the
+  other, each balanced by its own chain of delay buffers on placement
+  estimates. On top-f6's tree database the register tree's mean arrival
+  at the slow corner lay 74.5 ps ahead of the gated tree's; that is the
+  port skew at ``u_merge.u_output.taken`` (register tree) and the hold miss
+  into ``u_merge.release_buf`` (gated tree). The tile has the same
+  structure the other way round: feed_load and rst_q were late.
+* The ring_clk leaf with ``u_ring.ring_out_valid`` drives 12 registers over
+  77 um at the north edge; the tree builder did not cluster it, and its
+  sinks saw 94.5 ps of clock slew.
+
+``flow/jtok/clock_fix.tcl`` runs after the tree (placement parasitics) and
+again in the top's global-route hook (global-route parasitics). It splits
+every leaf whose registers spread over more than 45 um into groups of at
+most 30 um, each behind a BUFx12 at its centre, and then moves the register
+tree's root by whole BUFx12 stages, one buffer ahead of it or one up its
+chain, until the two trees' register means agree within half a stage.
+Tried on top-f6's tree database, it split seven leaves with 26 buffers and
+closed the 74.5 ps gap to 4.5 ps with three buffers. The top's global-route
+hook now also repairs hold.
+
+Trial top-t7 (commit fb0de94, on tile-f9's views, 12 threads) ran these to
+its first global route:
+
+.. code-block:: none
+
+   [INFO FLW-0959] wide leaves: 6 leaves split with 19 buffers
+   [INFO FLW-0952] clock balance round 0: register tree 929.7 ps (549 registers), gated tree 954.6 ps (5904 registers), gap 24.9 ps
+   [INFO FLW-0952] clock balance round 1: register tree 953.2 ps (549 registers), gated tree 954.6 ps (5904 registers), gap 1.4 ps
+   post-tree repair: setup -18.4 ps (4 endpoints, u_splitter.beats_accepted), hold -18.8 ps
+   hold buffers in the database after the tree: 12,139 (trialC, at a 10 ps margin: 2,021)
+
+Its hold margin was 20 ps. The hold repair spent 7,400 iterations on
+``u_ring.hold[117]`` at -57.9 ps while it inserted 5,400 buffers elsewhere,
+and the first global route still had 736 overflowed cells after 25 extra
+iterations (iteration 5: 1,002), three minutes an iteration, in the port
+channel and the SRAM of tile row 3 on the east side (x 160 to 200 um, y 195
+to 215 um), on the tape SRAMs' read data and hold buffers: 131 hold buffers
+stood in that channel beside the 256 write-data multiplexers. It was stopped
+at extra iteration 29. The margin is back to 10 ps, and the hold repair
+after global routing is capped at 3% of the instances.
