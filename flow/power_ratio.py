@@ -68,6 +68,8 @@ def main():
     parser.add_argument("--idle-max", type=float, default=0.15)
     parser.add_argument("--quarter-max", type=float, default=0.40)
     parser.add_argument("--no-run", action="store_true", help="read the run folders that exist")
+    parser.add_argument("--run-levels", nargs="+", default=["jtok_tile", "jtok"],
+                        help="levels whose power runs are made; the others' run folders are read as they are")
     options = parser.parse_args()
 
     out = Path(options.out)
@@ -86,7 +88,7 @@ def main():
             if level == "jtok" and tile is None:
                 problems.append(f"{name}: not run, the tile has no power for test={run}")
                 continue
-            if log:
+            if log and level in options.run_levels:
                 config = out / f"{name}.toml"
                 write_config(config, level, run, tile["power_mw"] if level == "jtok" else None)
                 signoff_run(config, folder, options.jobs, log)

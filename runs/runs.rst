@@ -281,6 +281,26 @@ macros left out.
      - 0
      - 7,422 (cells)
      - :doc:`top_closure`
+   * - top-t7
+     - top
+     - global route (stopped)
+     - -18.4 (flow, after the tree)
+     - n/a
+     - -18.8 (flow, after the tree)
+     - 736 cells after 25 extra iterations
+     - n/a
+     - n/a
+     - :doc:`top_closure`
+   * - tile-f10
+     - tile
+     - sign-off (PASS)
+     - +18.5
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 3,431 (routed)
+     - :doc:`tile_full`
    * - bench-w1
      - top
      - RTL bench

@@ -355,3 +355,71 @@ a new top on its views, which did not fit this session.
 
 ``make scan-shift-tile`` passes every chain. ``make vt-share`` gives 0.0%
 SLVT. Mutants 90% and 95% (control).
+
+tile-f10: the register tree balanced, SIGNOFF PASS
+--------------------------------------------------
+
+tile-f10 is tile-f9's RTL and floorplan, built from synthesis at 6
+threads at commit fb0de94 with ``flow/jtok/clock_fix.tcl`` after the tree.
+The tree builder again put ``feed_load``, ``rst_q`` and three more ungated
+registers on a register tree of their own (root ``clkbuf_regs_0_clk``,
+behind 19 delay buffers). The script read that tree 48.9 ps after the
+gated tree at the slow corner and moved its root up the chain by two
+buffers:
+
+.. code-block:: none
+
+   [INFO FLW-0959] wide leaves: 2 leaves split with 10 buffers
+   [INFO FLW-0952] clock balance round 0: register tree 619.0 ps (5 registers), gated tree 570.1 ps (4074 registers), gap -48.9 ps
+   [INFO FLW-0952] clock balance round 2: register tree 572.2 ps (5 registers), gated tree 570.1 ps (4074 registers), gap -2.1 ps
+   [INFO FLW-0955] clock balance: 0 buffers added ahead of the register tree, 2 passed over
+
+The two split leaves are ring_clk leaves of 47 um. Hold repair after the
+tree again stopped at the resizer's buffer limit (RSZ-0060, 3,964 hold
+buffers); sign-off hold passes. ``signoff run signoff/jtok_tile.toml -j 3
+--record`` (commit 8cfd134, after the port skew's pending row was
+removed) gave:
+
+.. code-block:: none
+
+   PASS  slack        setup/func/SS: 0.018485 ns, tape_buf_free[0] to u_fetch.window[63]
+                      hold/func/FF: 0.012172 ns, feed_end to load_buf
+   PASS  clocks       port_skew/func/SS/clk: 0.025037 ns (at most 0.05), chunk_last[0] at 0.5221, mean 0.497
+                      port_skew/func/TT/clk: 0.025687 ns, feed_load at 0.3799, mean 0.3542
+                      slew/func/TT: 22.47 ps (at most 60)
+   PASS  ir           drop/VDD: 0.20586 % (at most 0.3)
+   PASS  mutants      all 90 %, control 95 %
+   SIGNOFF PASS jtok_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The first run on the same database (before the pending row was removed)
+failed only on that row: nothing failed under it any more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - tile-f9
+     - tile-f10
+   * - Setup slack, slow corner (ps)
+     - +23.1
+     - +18.5
+   * - Hold slack, fast corner (ps)
+     - +8.5
+     - +12.2
+   * - Clock latency, skew, port skew (ps)
+     - 500, 92.5, 64.3
+     - 497, 93.8, 26.3
+   * - Power at the workload (mW)
+     - 5.03
+     - 5.02
+   * - IR drop
+     - 0.206%
+     - 0.206%
+   * - Placed cells, utilization
+     - 24,424, 73.5%
+     - 24,430, 73.6%
+   * - Wire (um)
+     - 116,217
+     - 116,224
+
+The flow took 67 minutes at 6 threads, 40 of them in detailed routing.
