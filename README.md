@@ -21,24 +21,28 @@ resets), [doc/units.rst](doc/units.rst) (internal interfaces),
 
 ## Status
 
-The design is **not signed off**. The tile's sign-off run leaves one open
-item, and the top's misses timing, slew and clock skew. Figures come from
-the runs named in the last column; runs/runs.rst gives each run's commit.
-The last run of each level:
+The design is **not signed off**. The tile is: tile-f10 gives SIGNOFF PASS.
+The top has not yet been signed off on it. Figures come from the runs named
+in the last column; runs/runs.rst gives each run's commit. The last run of
+each level:
 
-- tile-f9 (commit eff51bf, RTL 566f2d4): SIGNOFF OPEN, 26 checks passed.
-  Setup +23.1 ps, hold +8.5 ps, IR 0.206%. Open: port skew of 64.3 ps
-  (limit 50) at the two registers on the ungated clock (runs/tile_full.rst).
-- top-f6 (commit afaafb0, on tile-f9's views): routed clean; global
-  routing clean after 20 and 18 extra iterations with the feed bus's buffer
-  tree in the spine (runs/top_closure.rst). SIGNOFF FAIL, 23 checks passed
-  (drc, lvs, equivalence, gate simulation and mutants among them); it fails
-  slack, electrical and clocks: setup -176.2 ps on the BIST
-  write-data tree, hold -56.7 ps at the merge's release registers, 137 slew
-  misses on the same tree, port skew 59.0 ps and clock slew 94.5 ps. IR
-  1.39% (VSS) at the workload's power, within the top's 2.1%.
-- tile-f6 and top-f4 (RTL 5a70239) are the last top layout that went through
-  the whole sign-off; top-f4 failed five checks.
+- tile-f10 (commit fb0de94, RTL of 566f2d4 for the tile): SIGNOFF PASS, 27
+  checks passed, recorded at commit 8cfd134. Setup +18.5 ps, hold +12.2
+  ps, port skew 26.3 ps (tile-f9: 64.3), IR 0.206%
+  (runs/tile_full.rst). `flow/jtok/clock_fix.tcl` balanced the tile's
+  register tree against its gated tree.
+- top-f7 (commit 705b00c, on tile-f10's views, 12 threads): built from
+  synthesis with one BIST write-data register per SRAM, the clock
+  corrections of `flow/jtok/clock_fix.tcl` and hold repair after global
+  routing. Both global routes are clean (26 and 17 extra iterations). The
+  flow's second global route reads setup -238.9 ps
+  (`u_tape4.read_last` to `u_merge.u_realign`, launched on the register
+  tree 157 ps after the gated capture) and hold -32.4 ps
+  (`u_feed_stage.data`). Its detailed routing and sign-off are recorded in
+  runs/top_closure.rst as far as they ran.
+- top-f6 (commit afaafb0, on tile-f9's views) is the last top that went
+  through the whole sign-off: SIGNOFF FAIL, 23 checks passed; slack,
+  electrical and clocks failed (runs/top_closure.rst).
 
 RTL freeze was declared at 5a70239. The RTL changed after it at 7707259 for
 the reasons recorded in doc/design_review.rst (Review of the changes after
