@@ -398,3 +398,48 @@ to 215 um), on the tape SRAMs' read data and hold buffers: 131 hold buffers
 stood in that channel beside the 256 write-data multiplexers. It was stopped
 at extra iteration 29. The margin is back to 10 ps, and the hold repair
 after global routing is capped at 3% of the instances.
+
+top-f7: on tile-f10's views
+---------------------------
+
+top-f7 is commit 705b00c built from synthesis at 12 threads on tile-f10's
+views: top-t7's changes with the hold margin at 10 ps. Global placement is
+the same as top-t7's (the same netlist and floorplan, and placement does
+not read the tile's timing). After the tree:
+
+.. code-block:: none
+
+   [INFO FLW-0959] wide leaves: 7 leaves split with 21 buffers
+   [INFO FLW-0952] clock balance round 0: register tree 934.0 ps (549 registers), gated tree 948.9 ps (5904 registers), gap 14.9 ps
+   [INFO FLW-0952] clock balance round 1: register tree 957.4 ps (549 registers), gated tree 948.9 ps (5904 registers), gap -8.5 ps
+   [INFO RSZ-0046] Found 2112 endpoints with hold violations.   (top-t7 at 20 ps: 7,399)
+   post-tree repair: setup -16.6 ps (u_splitter.beats_accepted), hold -38.8 ps (u_dealer.read_end, a scan input)
+
+The first global route was clean after 26 extra iterations (1,043,431
+um). On its parasitics the clock balance found a gap of -7.0 ps and changed
+nothing, and no leaf was wider than 45 um. The repair then fixed 463 slew
+and 3 capacitance misses (668 buffers), took setup from -43.3 ps (861
+endpoints) to -16.6 ps (2 endpoints, ``u_splitter.beats_accepted``), and
+took hold from 1,102 endpoints to +10.0 ps with 155 buffers in its last
+pass. The second global route was clean after 17 extra iterations
+(1,041,260 um), but the wires that it moved cost setup again:
+
+.. code-block:: none
+
+   [INFO FLW-0920] slow setup: worst slack -238.9 ps, total negative slack -4707.2 ps
+   [INFO FLW-0920] slow hold: worst slack -32.4 ps, total negative slack -489.9 ps
+   [INFO FLW-0920] fast hold: worst slack -30.3 ps, total negative slack -3552.5 ps
+   u_merge.u_realign.g_transform[0].g_entry[6].relative[6]$_DFF_P_/D  -238.95 (VIOLATED)
+   u_merge.u_realign.entry[451]$_DFF_P_/D                            -235.58 (VIOLATED)
+   u_feed_stage.data[90]$_DFF_P_/D (hold)                               -32.40 (VIOLATED)
+
+The worst path runs from ``u_tape4.read_last`` through three BUFx10 wire
+buffers to the realigner's gated registers. The same path, read on
+placement parasitics in a session of its own (the global route is not
+stored in the database, and ``read_guides`` gives no parasitics), met
+setup, so the miss comes from the second route's wires; its clock skew was
+not read on global-route parasitics. On the tree database (placement
+parasitics, after the tree's repair), the top's gated registers of clk lie
+between 885 and 1,020 ps at the slow corner (median 948 ps, 139 gates),
+so the gates' subtrees themselves spread by 135 ps. The BIST write-data
+bit no longer appears among the worst paths.

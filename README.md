@@ -36,8 +36,7 @@ each level:
   corrections of `flow/jtok/clock_fix.tcl` and hold repair after global
   routing. Both global routes are clean (26 and 17 extra iterations). The
   flow's second global route reads setup -238.9 ps
-  (`u_tape4.read_last` to `u_merge.u_realign`, launched on the register
-  tree 157 ps after the gated capture) and hold -32.4 ps
+  (`u_tape4.read_last` to `u_merge.u_realign`) and hold -32.4 ps
   (`u_feed_stage.data`). Its detailed routing and sign-off are recorded in
   runs/top_closure.rst as far as they ran.
 - top-f6 (commit afaafb0, on tile-f9's views) is the last top that went
