@@ -439,7 +439,7 @@ placement parasitics in a session of its own (the global route is not
 stored in the database, and ``read_guides`` gives no parasitics), met
 setup, so the miss comes from the second route's wires; its clock skew was
 not read on global-route parasitics. On the tree database (placement
-parasitics, after the tree's repair), the top's gated registers of clk lie
-between 885 and 1,020 ps at the slow corner (median 948 ps, 139 gates),
-so the gates' subtrees themselves spread by 135 ps. The BIST write-data
+parasitics, after the tree's repair), the registers behind the top's 136
+gates on clk have means between 885 and 1,014 ps per gate at the slow
+corner, so the gates' subtrees themselves spread by about 130 ps. The BIST write-data
 bit no longer appears among the worst paths.
