@@ -575,15 +575,23 @@ recorded.
 Known limits
 ------------
 
-- The block is not signed off. Sign-off of top-f4 fails on macros,
-  electrical, slack, clocks and IR drop, and each miss stands in
-  ``signoff/pending`` with its figure. Setup slack is -86.6 ps on the feed
-  bus to tile 6 and hold slack -19.6 ps. The tile (tile-f6) passes.
-- The feed register stage is in the RTL but in no layout yet.
-- The top's IR drop exceeds its 2.1% share only in the rows inside the SRAMs'
-  halo. The floorplan now leaves those rows out, but no run has been made
-  with that floorplan.
-- In top-f4, 25 of the 47 ``scan_out`` bits are unknown after reset, because
-  those chains end at flops without a reset.
+- The block is not signed off. The tile is: tile-f10 gives SIGNOFF PASS
+  (27 checks, runs/tile_full.rst). The last top that went through sign-off,
+  top-f6 on tile-f9's views, failed slack, electrical and clocks, and each
+  miss stands in ``signoff/pending`` with its figure. top-f7, on
+  tile-f10's views, reached detailed routing with setup -238.9 ps
+  (``u_tape4`` read data into ``u_merge.u_realign``) and hold -32.4 ps
+  (``u_feed_stage.data``) on its final global route, and has not been
+  signed off (runs/top_closure.rst).
+- The top's gated clock branches spread by about 130 ps at the slow corner
+  after the tree (per-gate means of 885 to 1,014 ps), which the tree builder
+  does not balance; ``flow/jtok/clock_fix.tcl`` balances only the register
+  tree against the gated tree as a whole.
+- The power figures above are those of top-f4 with tile-f6. The tile's own
+  figures for tile-f10 are 5.016 mW at full load, 1.515 mW at quarter load
+  and 0.324 mW idle, with 100% of 82,010 pins annotated at the typical
+  corner (``python3 flow/power_ratio.py --run-levels jtok_tile``, the
+  sign-off power check on the three bench runs); the top's were not
+  measured on a routed top since top-f4.
 - The SRAM is the kit's ``fakeram7_64x256``, with a typical view and an empty
   layout. A real macro must replace it before tape-out.

@@ -51,24 +51,24 @@ the write queue became a ring of slots, for the setup miss of tile-f7.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, tile, sign-off (slow corner for setup, fast for hold) | no negative slack | setup +23.1 ps, hold +8.5 ps | tile-f9 |
-| Core clock, top, sign-off | no negative slack | setup -176.2 ps (BIST write data to the SRAMs, 1,143 endpoints), hold -56.7 ps (merge release registers, 350 endpoints) | top-f6 |
+| Core clock, tile, sign-off (slow corner for setup, fast for hold) | no negative slack | setup +18.5 ps, hold +12.2 ps | tile-f10 |
+| Core clock, top, sign-off | no negative slack | setup -176.2 ps (BIST write data to the SRAMs, 1,143 endpoints), hold -56.7 ps (merge release registers, 350 endpoints); top-f7 not yet signed off (flow's final global route: setup -238.9 ps, hold -32.4 ps) | top-f6; top-f7 |
 | Core clock, flat across both levels (`make flat-timing`) | no negative slack | functional: setup -178.7 ps, hold -57.5 ps (slow) and -56.7 ps (fast); shift: hold -30.0 and -56.7 ps | top-f6, tile-f9 |
 | Input accepted, full-rate workload | at least 31.7 bytes per cycle | 32.000 bytes per cycle (RTL with the feed stage) | bench `+test=workload` |
 | Latency, result at tile port to first word at `out_data` | at most 8 cycles | 7 cycles (merge unit bench) | `make latency` |
 | Short streams of L bytes | at least L/(ceil(L/32)+6) bytes per cycle | met for L = 64, 100, 160, 200 | bench `+test=rate` |
-| Block aspect, outline goals | at most 1.3; die at most 90,340 and 5,015 um2 | 1.197 (274.698 x 328.86 um, 90,337 um2); tile 5,014.3 um2 | top-f6, tile-f9 |
+| Block aspect, outline goals | at most 1.3; die at most 90,340 and 5,015 um2 | 1.197 (274.698 x 328.86 um, 90,337 um2); tile 5,014.3 um2 | top-f6, tile-f10 |
 | Channels between tiles | at most 10 um | 8.1 um | top-f6 |
-| Tile utilization at start | 60% | 60% of the synthesized area; 73.5% of the core after routing | tile-f9 |
-| SLVT share of cells | at most 35% | 0% (`make vt-share`) | tile-f9, top-f6 |
-| Flops behind clock gates | at least 90% | tile 99.3%, top's own flops 91.1% (`make gating-final`) | tile-f9, top-f6 |
-| Static IR drop at 1.25 x full-load power | 2.1% top, 0.3% tile | top 1.39% VSS at the workload's power, 1.74% at 1.25 times (at `u_stage0.u_ram`); tile 0.206% VDD; block about 2.0% at 1.25 times (runs/jtok_ir_vss.png) | top-f6, tile-f9 |
-| Idle and quarter-load standard-cell power | at most 15% and 40% of full load | idle 12.0%, quarter 34.7% of 63.7 mW (`make power-ratios`) | top-f4, tile-f6 |
-| Scan shift through every chain | every chain shifts | final netlists: tile 5 chains and top 47 chains PASS | tile-f9, top-f6 |
+| Tile utilization at start | 60% | 60% of the synthesized area; 73.6% of the core after routing | tile-f10 |
+| SLVT share of cells | at most 35% | 0% (`make vt-share`) | tile-f10, top-f6 |
+| Flops behind clock gates | at least 90% | tile 99.3%, top's own flops 91.1% (`make gating-final`) | tile-f10, top-f6 |
+| Static IR drop at 1.25 x full-load power | 2.1% top, 0.3% tile | top 1.39% VSS at the workload's power, 1.74% at 1.25 times (at `u_stage0.u_ram`); tile 0.206% VDD; block about 2.0% at 1.25 times (runs/jtok_ir_vss.png) | top-f6, tile-f10 |
+| Idle and quarter-load standard-cell power | at most 15% and 40% of full load | idle 12.0%, quarter 34.7% of 63.7 mW (`make power-ratios`); tile alone on tile-f10: idle 6.5%, quarter 30.2% of 5.016 mW | top-f4, tile-f6; tile-f10 |
+| Scan shift through every chain | every chain shifts | final netlists: tile 5 chains (tile-f10) and top 47 chains (top-f6) PASS | tile-f10, top-f6 |
 | Four-state reset check on netlists (`make fourstate-final`) | no control output unknown after reset | PASS on the final netlists of both levels | tile-f9, top-f6 |
-| Mutants caught (sign-off bars 85% and 70%) | pass | tile 90.0% and 95.0%; top 86.7% and 70.0% | tile-f9, top-f6 |
+| Mutants caught (sign-off bars 85% and 70%) | pass | tile 90.0% and 95.0%; top 90.0% and 75.0% on the RTL with one write-data register per SRAM | tile-f10; `signoff run --only mutants` at fb0de94 |
 | RTL coverage (bars 90% of lines and branches) | pass | tile run 100% and 100%; PASS in CI | tile-f7, `make test` |
-| Sign-off at both levels | SIGNOFF PASS | tile: SIGNOFF OPEN (clocks: port skew 64.3 ps); top: slack, electrical and clocks fail | tile-f9, top-f6 |
+| Sign-off at both levels | SIGNOFF PASS | tile: SIGNOFF PASS (27 passed); top: slack, electrical and clocks fail on top-f6, top-f7 not signed off | tile-f10, top-f6 |
 
 Planned sizes. The plan estimated 24,000 cells for a tile and 16,000 for the
 top. The tile synthesizes to 19,351 cells and places 25,468 with its clock
@@ -85,30 +85,29 @@ with a faulty-SRAM BIST run), the four-state reset check on RTL, the merge
 latency bench, the constraints of both levels by mode, the tile's budgets
 from the top's measured paths, the integration notes (doc/integration.rst)
 with generated pin tables, the hand-off target and its check, and CI with
-coverage. CI passed on a clean clone of 10af140.
+coverage. CI passed on a clean clone of 2a0b8d2 (11 minutes).
 
 Open, in the order they block sign-off:
 
-- Top timing: setup -176.2 ps from `u_mbist.bist_wbit` through the
-  write-data muxes of all ten SRAMs (2,560 loads on BUFx2 stages, which
-  also carry the 137 slew misses), and hold -56.7 ps at
-  `u_merge.release_buf`, whose clock comes through a gate on the tree
-  builder's macro tree about 170 ps after its source register's. The
-  top's tree has delay chains of up to 25 BUFx12 on both of its trees. The
-  ECO stage (`make flow-jtok-eco`, signed by signoff/jtok_eco.toml) has
-  not been run on top-f6.
-- Top clocks: port skew 59.0 ps at `u_merge.u_output.taken` and clock
-  slew 94.5 ps at 28 ring and core pins.
-- Tile port skew: 64.3 ps against 50 ps at `feed_load` and `rst_q`, the
-  tile's two registers on the ungated clock. A fix changes the tile's tree
-  and so its views, and the top must then be rebuilt on them.
-- Flat timing fails on the same paths as the top's sign-off. The power
-  ratios, the three power figures and `make handoff` were not run on
-  top-f6, and no release was made.
-- Congestion regions for the splitter, dealer and merge: three kinds made
-  global placement diverge (runs/top_route.rst, runs/top_closure.rst) and
-  none is in use; the port channels' overflow was cured instead by the feed
-  tree.
+- Top sign-off on tile-f10's views: top-f7 (commit 705b00c) reached
+  detailed routing. Its final global route reads setup -238.9 ps from the
+  tape 4 wrapper's read data into `u_merge.u_realign` and hold -32.4 ps
+  at `u_feed_stage.data`; both appeared only after the full second route
+  that follows the global-route repair. The top's gated clock branches
+  spread by about 130 ps after the tree (runs/top_closure.rst). The ECO
+  stage (`make flow-jtok-eco`, signed by signoff/jtok_eco.toml) has not
+  been run.
+- The top-f6 misses (signoff/pending) stand until a top is signed off on
+  the new RTL and tree corrections: its BIST write-data tree, release
+  hold, port skew and clock slew are addressed at their causes in top-f7
+  (one write-data register per SRAM, `flow/jtok/clock_fix.tcl`, hold
+  repair after global routing), which no sign-off has yet read.
+- Flat timing, the top's power ratios, the three power figures of the
+  block and `make handoff` need a routed top on tile-f10; no release was
+  made.
+- Congestion regions for the splitter, dealer and merge: none is in use;
+  the port channels beside the tape SRAMs stay the top's tightest routing
+  (top-t7).
 
 ## Tools
 
@@ -124,7 +123,8 @@ The test command, which CI runs:
     make test
 
 It runs the reference model's unit tests, the four-state reset check, the
-merge latency bench, `signoff run signoff/jtok.toml --only
+merge latency bench, the hand-off check's probe (it must pass on a full
+folder and fail on an emptied and a removed view), `signoff run signoff/jtok.toml --only
 lock,design,bench,coverage,mutants`, the tile's flow through global placement with its
 floorplan and power grid checks, the top's synthesis, and `signoff run --early`
 on the placed tile and on the top's netlist.
