@@ -433,13 +433,32 @@ pass. The second global route was clean after 17 extra iterations
    u_merge.u_realign.entry[451]$_DFF_P_/D                            -235.58 (VIOLATED)
    u_feed_stage.data[90]$_DFF_P_/D (hold)                               -32.40 (VIOLATED)
 
-The worst path runs from ``u_tape4.read_last`` through three BUFx10 wire
-buffers to the realigner's gated registers. The same path, read on
-placement parasitics in a session of its own (the global route is not
-stored in the database, and ``read_guides`` gives no parasitics), met
-setup, so the miss comes from the second route's wires; its clock skew was
-not read on global-route parasitics. On the tree database (placement
-parasitics, after the tree's repair), the registers behind the top's 136
-gates on clk have means between 885 and 1,014 ps per gate at the slow
-corner, so the gates' subtrees themselves spread by about 130 ps. The BIST write-data
-bit no longer appears among the worst paths.
+Both misses were read again in a session of their own that repeated the
+second global route on the saved database (the same 17 extra iterations
+and the same slacks) and timed it on its parasitics:
+
+.. code-block:: none
+
+   setup -238.9 ps   launch u_tape4.read_last             clock at 963.1 ps (register tree, 24 delay buffers)
+                     capture u_merge.u_realign...relative  clock at 811.1 ps (behind u_realign.u_gate_word_w)
+                     _55988_ (AO22x2) drives 44.2 fF: 365.7 ps slew, 401 ps into wire13117
+   hold   -32.4 ps   launch u_dealer.feed_data[90]         clock at 814.4 ps (behind u_dealer.u_feed_gate)
+                     capture u_feed_stage.data[90]         clock at 1065.5 ps (behind u_feed_stage.u_gate)
+
+Both come from the clock tree: 152 ps of skew against the setup path and
+251 ps between two gated branches on the hold path. The register tree and
+the gated tree agree on average (gap -7.0 ps), but the branches behind the
+gates do not: on the tree database (placement parasitics, after the tree's
+repair) the 103 gates on clk that no other gate feeds have register means
+between 907 and 1,014 ps at the slow corner. The setup path also has one
+long net after a gate (44 fF), whose first wire buffer the second route
+left far from its driver.
+
+A per-gate balance was tried on the tree database in a session of its own
+(not in any run): each gate moved by whole BUFx12 stages towards the mean
+of all registers on clk. Adding buffers ahead of early gates took the gate
+means from 907 to 1,014 ps to 952 to 1,014 ps with 52 buffers, but the
+late gates (``u_feed_stage.u_gate``, 263 registers, 1,014 ps) did not move,
+and the version that moves a gate up its chain by several buffers stopped
+in the estimator (EST-0104, inconsistent parasitics state) after its edits.
+It is not in the flow.

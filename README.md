@@ -93,8 +93,11 @@ Open, in the order they block sign-off:
   detailed routing. Its final global route reads setup -238.9 ps from the
   tape 4 wrapper's read data into `u_merge.u_realign` and hold -32.4 ps
   at `u_feed_stage.data`; both appeared only after the full second route
-  that follows the global-route repair. The top's gated clock branches
-  spread by about 130 ps after the tree (runs/top_closure.rst). The ECO
+  that follows the global-route repair. Both are clock skew between the
+  branches behind the top's clock gates (152 ps against the setup path,
+  251 ps on the hold path), which the tree builder does not balance: gate
+  means lie between 907 and 1,014 ps after the tree (runs/top_closure.rst).
+  A per-gate balance is the next fix; a first try is recorded there. The ECO
   stage (`make flow-jtok-eco`, signed by signoff/jtok_eco.toml) has not
   been run.
 - The top-f6 misses (signoff/pending) stand until a top is signed off on
