@@ -583,10 +583,12 @@ Known limits
   (``u_tape4`` read data into ``u_merge.u_realign``) and hold -32.4 ps
   (``u_feed_stage.data``) on its final global route, and has not been
   signed off (runs/top_closure.rst).
-- The top's gated clock branches spread by about 130 ps at the slow corner
-  after the tree (per-gate means of 885 to 1,014 ps), which the tree builder
-  does not balance; ``flow/jtok/clock_fix.tcl`` balances only the register
-  tree against the gated tree as a whole.
+- The top's gated clock branches spread by about 110 ps at the slow corner
+  after the tree (register means of 907 to 1,014 ps behind the 103 gates on
+  ``clk`` that no other gate feeds, top-f7), which the tree builder does not
+  balance; ``flow/jtok/clock_fix.tcl`` balances only the register tree
+  against the gated tree as a whole. Both of top-f7's global-route misses
+  come from this skew.
 - The power figures above are those of top-f4 with tile-f6. The tile's own
   figures for tile-f10 are 5.016 mW at full load, 1.515 mW at quarter load
   and 0.324 mW idle, with 100% of 82,010 pins annotated at the typical
