@@ -301,6 +301,16 @@ macros left out.
      - 0
      - 3,431 (routed)
      - :doc:`tile_full`
+   * - top-f7
+     - top
+     - detailed route (stopped at iteration 10, 341 violations)
+     - -238.9 (flow, final global route)
+     - -4.71 (flow)
+     - -32.4 (flow, slow corner)
+     - 0 (after 26 and 17 extra iterations)
+     - n/a
+     - n/a
+     - :doc:`top_closure`
    * - bench-w1
      - top
      - RTL bench

@@ -462,3 +462,17 @@ late gates (``u_feed_stage.u_gate``, 263 registers, 1,014 ps) did not move,
 and the version that moves a gate up its chain by several buffers stopped
 in the estimator (EST-0104, inconsistent parasitics state) after its edits.
 It is not in the flow.
+
+Detailed routing of top-f7 at 12 threads (peak 32.1 GB) went down as
+follows by iteration, and was stopped at the end of the session after
+iteration 10, 1 hour 50 minutes in:
+
+.. code-block:: none
+
+   31279  8676  7431  1699  1107  941  817  701  687  667  341
+
+top-f6 had 47 violations left at the same point. No sign-off or own check
+was run on top-f7; the next run takes detailed routing again from its
+global route (``5_1_grt.odb`` and ``route.guide``), after the per-gate
+balance, or signs off the routed database and leaves the last misses to
+the ECO stage.

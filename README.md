@@ -37,8 +37,9 @@ each level:
   routing. Both global routes are clean (26 and 17 extra iterations). The
   flow's second global route reads setup -238.9 ps
   (`u_tape4.read_last` to `u_merge.u_realign`) and hold -32.4 ps
-  (`u_feed_stage.data`). Its detailed routing and sign-off are recorded in
-  runs/top_closure.rst as far as they ran.
+  (`u_feed_stage.data`). Its detailed routing was stopped at the end of
+  the session after 10 iterations (341 violations left) and it has not
+  been signed off (runs/top_closure.rst).
 - top-f6 (commit afaafb0, on tile-f9's views) is the last top that went
   through the whole sign-off: SIGNOFF FAIL, 23 checks passed; slack,
   electrical and clocks failed (runs/top_closure.rst).
@@ -90,7 +91,7 @@ coverage. CI passed on a clean clone of 2a0b8d2 (11 minutes).
 Open, in the order they block sign-off:
 
 - Top sign-off on tile-f10's views: top-f7 (commit 705b00c) reached
-  detailed routing. Its final global route reads setup -238.9 ps from the
+  detailed routing, which was stopped after 10 iterations. Its final global route reads setup -238.9 ps from the
   tape 4 wrapper's read data into `u_merge.u_realign` and hold -32.4 ps
   at `u_feed_stage.data`; both appeared only after the full second route
   that follows the global-route repair. Both are clock skew between the
