@@ -423,3 +423,7 @@ failed only on that row: nothing failed under it any more.
      - 116,224
 
 The flow took 67 minutes at 6 threads, 40 of them in detailed routing.
+The routed tile is runs/jtok_tile_route.png (tile-f10, the final report's
+picture scaled by ``flow/picture.py``).
+
+.. image:: jtok_tile_route.png

@@ -48,7 +48,9 @@ RTL freeze was declared at 5a70239. The RTL changed after it at 7707259 for
 the reasons recorded in doc/design_review.rst (Review of the changes after
 the plan) and the top-f4 report: a feed register stage in the spine, and
 the tape write grant off the write queue's clock-gate enables. At b7bb5ff
-the write queue became a ring of slots, for the setup miss of tile-f7.
+the write queue became a ring of slots, for the setup miss of tile-f7. At
+fb0de94 each SRAM wrapper's BIST write-data bit got a register of its own,
+for the top-f6 report (one register drove all 2,560 write-data inputs).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -91,8 +93,9 @@ coverage. CI passed on a clean clone of 2a0b8d2 (11 minutes).
 Open, in the order they block sign-off:
 
 - Top sign-off on tile-f10's views: top-f7 (commit 705b00c) reached
-  detailed routing, which was stopped after 10 iterations. Its final global route reads setup -238.9 ps from the
-  tape 4 wrapper's read data into `u_merge.u_realign` and hold -32.4 ps
+  detailed routing, which was stopped after 10 iterations. Its final
+  global route reads setup -238.9 ps from the tape 4 wrapper's read data
+  into `u_merge.u_realign` and hold -32.4 ps
   at `u_feed_stage.data`; both appeared only after the full second route
   that follows the global-route repair. Both are clock skew between the
   branches behind the top's clock gates (152 ps against the setup path,
