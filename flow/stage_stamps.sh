@@ -49,7 +49,7 @@ stage_inputs() {
     cts)
       ls flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/jtok/clock_fix.tcl
       if [ "$level" = jtok ]; then
-        ls flow/jtok/sram_clock.tcl
+        ls flow/jtok/sram_clock.tcl flow/jtok/gate_balance.tcl
       fi
       ;;
     route)

@@ -62,3 +62,7 @@ foreach ram [$block getInsts] {
   utl::info FLW 932 "[$ram getName]: clock gate moved up [llength $passed] buffers, $dropped removed"
 }
 utl::info FLW 933 "$removed buffers removed ahead of SRAM clock gates"
+
+# The gated branches against each other (flow/jtok/gate_balance.tcl), once
+# the SRAM gates have moved, since these reach no register.
+source $::env(JTOK_ROOT)/flow/jtok/gate_balance.tcl
