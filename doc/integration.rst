@@ -578,17 +578,16 @@ Known limits
 - The block is not signed off. The tile is: tile-f10 gives SIGNOFF PASS
   (27 checks, runs/tile_full.rst). The last top that went through sign-off,
   top-f6 on tile-f9's views, failed slack, electrical and clocks, and each
-  miss stands in ``signoff/pending`` with its figure. top-f7, on
-  tile-f10's views, reached detailed routing with setup -238.9 ps
-  (``u_tape4`` read data into ``u_merge.u_realign``) and hold -32.4 ps
-  (``u_feed_stage.data``) on its final global route, and has not been
-  signed off (runs/top_closure.rst).
+  miss stands in ``signoff/pending`` with its figure. top-f8, on
+  tile-f10's views, is routed clean but has not been signed off; the
+  flow's final report on its extracted database reads setup -106.9 ps,
+  hold -11.7 ps and 259 slew misses (runs/top_closure.rst).
 - The top's gated clock branches spread by about 110 ps at the slow corner
-  after the tree (register means of 907 to 1,014 ps behind the 103 gates on
-  ``clk`` that no other gate feeds, top-f7), which the tree builder does not
-  balance; ``flow/jtok/clock_fix.tcl`` balances only the register tree
-  against the gated tree as a whole. Both of top-f7's global-route misses
-  come from this skew.
+  after the tree builder (register means of 907 to 1,014 ps behind the
+  103 gates on ``clk`` that no other gate feeds, top-f7).
+  ``flow/jtok/gate_balance.tcl`` moves each gate towards the mean and
+  left a spread of 40.8 ps in top-f8; ``flow/jtok/clock_fix.tcl``
+  balances the register tree against the gated tree as a whole.
 - The power figures above are those of top-f4 with tile-f6. The tile's own
   figures for tile-f10 are 5.016 mW at full load, 1.515 mW at quarter load
   and 0.324 mW idle, with 100% of 82,010 pins annotated at the typical

@@ -311,6 +311,16 @@ macros left out.
      - n/a
      - n/a
      - :doc:`top_closure`
+   * - top-f8
+     - top
+     - routed (0 violations), not signed off
+     - -106.9 (flow, extracted)
+     - -14.22 (flow)
+     - -11.7 (flow)
+     - 0 (after 24 and 18 extra iterations)
+     - 0 (router)
+     - n/a
+     - :doc:`top_closure`
    * - bench-w1
      - top
      - RTL bench

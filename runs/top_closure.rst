@@ -476,3 +476,80 @@ was run on top-f7; the next run takes detailed routing again from its
 global route (``5_1_grt.odb`` and ``route.guide``), after the per-gate
 balance, or signs off the routed database and leaves the last misses to
 the ECO stage.
+
+top-f8: gated branches balanced by gate
+---------------------------------------
+
+top-f8 is commit fccd3be, built at 12 threads on tile-f10's views from the
+floorplan on (synthesis was unchanged, and placement came out the same size
+as top-f7's). ``flow/jtok/gate_balance.tcl`` runs after the SRAM clock
+gates have moved (``flow/jtok/sram_clock.tcl``) and ahead of the tree's
+corrections and repair. Each of the 103 gates on clk that no other gate
+feeds moves towards the mean of all 6,453 registers on clk: early gates by
+one BUFx12 ahead of their clock input per 23 ps, late gates by moving their
+clock input up their buffer chain to the net whose arrival fits best. Each
+round inserts its buffers first and then makes its database edits, and the
+parasitics are estimated again after the edits, which cleared the EST-0104
+of the earlier trial. A session of its own on top-f7's tree database took
+the gate means from 935.2-1,057.6 ps to 966.8-1,027.0 ps. In top-f8:
+
+.. code-block:: none
+
+   [INFO FLW-0962] gate balance round 0: 103 gates on clk, gate means 906.9 to 1013.6 ps, all 6453 registers 947.3 ps
+   [INFO FLW-0964] gate balance round 0: 18 buffers added ahead of 14 gates, 45 passed over at 38 of 55 late gates, 4 removed
+   [INFO FLW-0964] gate balance round 1: 10 buffers added ahead of 10 gates, 19 passed over at 19 of 34 late gates, 0 removed
+   [INFO FLW-0964] gate balance round 2: 9 buffers added ahead of 9 gates, 6 passed over at 6 of 41 late gates, 0 removed
+   [INFO FLW-0965] gate balance: gate means 941.7 to 982.5 ps, all registers 953.6 ps
+   [INFO FLW-0959] wide leaves: 7 leaves split with 21 buffers
+   [INFO FLW-0952] clock balance round 0: register tree 934.0 ps (549 registers), gated tree 955.8 ps (5904 registers), gap 21.8 ps
+   [INFO FLW-0952] clock balance round 1: register tree 957.4 ps (549 registers), gated tree 955.8 ps (5904 registers), gap -1.6 ps
+   post-tree repair: setup -34.1 ps (8 endpoints, u_merge.u_output.streams_done), hold -27.7 ps (u_dealer.read_end, a scan input), 427 hold buffers
+
+The spread of the gate means fell from 106.7 to 40.8 ps. The latest gates
+that are left hang on shared chain buffers (``delaybuf_44_clk`` with 12
+loads, ``delaybuf_192_clk`` with 36), where one buffer more up the chain
+would overshoot the target. The first global route was clean after 24 extra
+iterations (1,040,576 um). On its parasitics the clock balance read a gap
+of 2.7 ps and changed nothing. The repair fixed 482 slew misses (688
+buffers), took setup to +0.07 ps (163 buffers, 363 resized) and hold from
+1,309 endpoints to -12.3 ps with 21 buffers. The second global route was
+clean after 18 extra iterations (1,064,802 um):
+
+.. code-block:: none
+
+   [INFO FLW-0920] slow setup: worst slack -83.4 ps, total negative slack -2585.6 ps
+   [INFO FLW-0920] slow hold: worst slack -5.9 ps, total negative slack -28.3 ps
+   [INFO FLW-0920] fast setup: worst slack 244.6 ps, total negative slack 0.0 ps
+   [INFO FLW-0920] fast hold: worst slack -4.3 ps, total negative slack -8.9 ps
+   u_merge.u_reader.current_need[2]$_SDFFE_PN0P_/D   -83.36 (VIOLATED)
+   u_dealer.spare_data[168]$_DFF_P_/D (hold)          -5.95 (VIOLATED)
+
+Against top-f7's second route, setup went from -238.9 to -83.4 ps and hold
+from -32.4 to -5.9 ps; the worst setup path is no longer a gated-branch
+skew path into the realigner but the merge reader's own counters.
+
+Detailed routing of top-f8 at 12 threads (peak 30.1 GB) ended clean after
+2 hours 25 minutes:
+
+.. code-block:: none
+
+   33435  8325  7430  1452  685  599  311  213  106  100  51  45  45  16  12  12  4  4  2  2  2  1 (x8)  0
+
+The flow's final report on the extracted routed database
+(``6_finish.rpt``):
+
+.. code-block:: none
+
+   tns max -14221.52
+   worst slack max -106.90   u_merge.u_realign.g_row[0].g_bank[6].stored[3]$_DFF_P_ (slow)
+   hold -11.72               u_merge.u_resolve.record_lane[0]$_DFFE_PP_, 33 endpoints
+   max slew violation count 259   worst _55577_/C 611.27 ps (limit 320); u_tile4/feed_data[94] 225.50 ps (limit 60), 41 feed pins
+   max cap violation count 0
+
+Setup and slew got worse from the second global route to the extracted
+database (-83.4 to -106.9 ps), as in top-f7 and against the kit's note
+that setup usually comes out better after detailed routing. The slew
+misses are on placement-repair buffers and on the feed tree's branches to
+the tile pins, which detailed routing made longer than global routing
+planned. Sign-off, the ECO stage and the own checks were not run on top-f8
+in this session; the database is the ECO stage's starting point.

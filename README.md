@@ -10,7 +10,7 @@ start state and realigns the tapes into one output stream. Ten
 `fakeram7_64x256` SRAMs stage the input and hold the tiles' tapes; a register
 ring on its own 50 MHz clock gives access to status and memory BIST.
 
-![Routed top, jtok (run top-f6)](runs/jtok_route.png)
+![Routed top, jtok (run top-f8)](runs/jtok_route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) with
 [doc/interface.rst](doc/interface.rst) (ports, tape format, ring registers,
@@ -31,15 +31,17 @@ each level:
   ps, port skew 26.3 ps (tile-f9: 64.3), IR 0.206%
   (runs/tile_full.rst). `flow/jtok/clock_fix.tcl` balanced the tile's
   register tree against its gated tree.
-- top-f7 (commit 705b00c, on tile-f10's views, 12 threads): built from
-  synthesis with one BIST write-data register per SRAM, the clock
-  corrections of `flow/jtok/clock_fix.tcl` and hold repair after global
-  routing. Both global routes are clean (26 and 17 extra iterations). The
-  flow's second global route reads setup -238.9 ps
-  (`u_tape4.read_last` to `u_merge.u_realign`) and hold -32.4 ps
-  (`u_feed_stage.data`). Its detailed routing was stopped at the end of
-  the session after 10 iterations (341 violations left) and it has not
-  been signed off (runs/top_closure.rst).
+- top-f8 (commit fccd3be, on tile-f10's views, 12 threads): top-f7 with
+  the gated clock branches balanced gate by gate
+  (`flow/jtok/gate_balance.tcl`; spread of the gate means 106.7 to 40.8
+  ps). Routed to GDS with 0 router violations. The flow's final report on
+  the extracted database reads setup -106.9 ps (`u_merge.u_realign`),
+  hold -11.7 ps (33 endpoints) and 259 slew misses (feed tree branches and
+  placement-repair buffers). It has not been signed off, and the ECO stage
+  was not run on it (runs/top_closure.rst).
+- top-f7 (commit 705b00c): its final global route read setup -238.9 ps
+  and hold -32.4 ps, both from skew between gated clock branches; its
+  detailed routing was stopped after 10 iterations.
 - top-f6 (commit afaafb0, on tile-f9's views) is the last top that went
   through the whole sign-off: SIGNOFF FAIL, 23 checks passed; slack,
   electrical and clocks failed (runs/top_closure.rst).
@@ -55,7 +57,7 @@ for the top-f6 report (one register drove all 2,560 write-data inputs).
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Core clock, tile, sign-off (slow corner for setup, fast for hold) | no negative slack | setup +18.5 ps, hold +12.2 ps | tile-f10 |
-| Core clock, top, sign-off | no negative slack | setup -176.2 ps (BIST write data to the SRAMs, 1,143 endpoints), hold -56.7 ps (merge release registers, 350 endpoints); top-f7 not yet signed off (flow's final global route: setup -238.9 ps, hold -32.4 ps) | top-f6; top-f7 |
+| Core clock, top, sign-off | no negative slack | setup -176.2 ps (BIST write data to the SRAMs, 1,143 endpoints), hold -56.7 ps (merge release registers, 350 endpoints); top-f8 not signed off (flow's final report on the extracted database: setup -106.9 ps, hold -11.7 ps, 259 slew misses) | top-f6; top-f8 |
 | Core clock, flat across both levels (`make flat-timing`) | no negative slack | functional: setup -178.7 ps, hold -57.5 ps (slow) and -56.7 ps (fast); shift: hold -30.0 and -56.7 ps | top-f6, tile-f9 |
 | Input accepted, full-rate workload | at least 31.7 bytes per cycle | 32.000 bytes per cycle (RTL with the feed stage) | bench `+test=workload` |
 | Latency, result at tile port to first word at `out_data` | at most 8 cycles | 7 cycles (merge unit bench) | `make latency` |
@@ -71,7 +73,7 @@ for the top-f6 report (one register drove all 2,560 write-data inputs).
 | Four-state reset check on netlists (`make fourstate-final`) | no control output unknown after reset | PASS on the final netlists of both levels | tile-f9, top-f6 |
 | Mutants caught (sign-off bars 85% and 70%) | pass | tile 90.0% and 95.0%; top 90.0% and 75.0% on the RTL with one write-data register per SRAM | tile-f10; `signoff run --only mutants` at fb0de94 |
 | RTL coverage (bars 90% of lines and branches) | pass | tile run 100% and 100%; PASS in CI | tile-f7, `make test` |
-| Sign-off at both levels | SIGNOFF PASS | tile: SIGNOFF PASS (27 passed); top: slack, electrical and clocks fail on top-f6, top-f7 not signed off | tile-f10, top-f6 |
+| Sign-off at both levels | SIGNOFF PASS | tile: SIGNOFF PASS (27 passed); top: slack, electrical and clocks fail on top-f6, top-f8 routed but not signed off | tile-f10, top-f6 |
 
 Planned sizes. The plan estimated 24,000 cells for a tile and 16,000 for the
 top. The tile synthesizes to 19,351 cells and places 25,468 with its clock
@@ -92,21 +94,20 @@ coverage. CI passed on a clean clone of dd67b41 (about 11 minutes).
 
 Open, in the order they block sign-off:
 
-- Top sign-off on tile-f10's views: top-f7 (commit 705b00c) reached
-  detailed routing, which was stopped after 10 iterations. Its final
-  global route reads setup -238.9 ps from the tape 4 wrapper's read data
-  into `u_merge.u_realign` and hold -32.4 ps
-  at `u_feed_stage.data`; both appeared only after the full second route
-  that follows the global-route repair. Both are clock skew between the
-  branches behind the top's clock gates (152 ps against the setup path,
-  251 ps on the hold path), which the tree builder does not balance: gate
-  means lie between 907 and 1,014 ps after the tree (runs/top_closure.rst).
-  A per-gate balance is the next fix; a first try is recorded there. The ECO
-  stage (`make flow-jtok-eco`, signed by signoff/jtok_eco.toml) has not
-  been run.
+- Top sign-off on tile-f10's views: top-f8 (commit fccd3be) is routed
+  clean, with the gated branches balanced gate by gate, which took the
+  final global route from setup -238.9 and hold -32.4 ps (top-f7) to
+  -83.4 and -5.9 ps. On the extracted database the flow reads setup
+  -106.9 ps (into `u_merge.u_realign`), hold -11.7 ps and 259 slew misses,
+  41 of them on feed tree branches at the tile pins (up to 225.5 ps
+  against the tile's 60 ps). Next: sign-off on top-f8, then the ECO stage
+  (`make flow-jtok-eco`, signed by signoff/jtok_eco.toml), which has not
+  been run; the feed branches' slew points back at the feed tree's
+  buffer placement (runs/top_closure.rst).
 - The top-f6 misses (signoff/pending) stand until a top is signed off on
   the new RTL and tree corrections: its BIST write-data tree, release
   hold, port skew and clock slew are addressed at their causes in top-f7
+  and top-f8
   (one write-data register per SRAM, `flow/jtok/clock_fix.tcl`, hold
   repair after global routing), which no sign-off has yet read.
 - Flat timing, the top's power ratios, the three power figures of the
@@ -137,7 +138,7 @@ floorplan and power grid checks, the top's synthesis, and `signoff run --early`
 on the placed tile and on the top's netlist.
 
 Other targets: `make flow-jtok_tile-finish` and `make flow-jtok-finish` run
-the levels to GDS in `build/flow/` at 6 and 8 threads. The top is built only
+the levels to GDS in `build/flow/` at 6 and 12 threads. The top is built only
 on the tile's views in `build/views`, which it writes first, and is redone
 from synthesis when their content changes. A stage is redone when the
 content of its inputs changes, not their dates (`flow/stage_stamps.sh`).
