@@ -553,3 +553,27 @@ misses are on placement-repair buffers and on the feed tree's branches to
 the tile pins, which detailed routing made longer than global routing
 planned. Sign-off, the ECO stage and the own checks were not run on top-f8
 in this session; the database is the ECO stage's starting point.
+
+A partial sign-off run on top-f8 (``signoff run signoff/jtok.toml --only
+slack,clocks,electrical,ir,power,routing,parasitics,placement,macros,levels,goals,antenna
+-j 12``, its own output folder; drc, lvs, the RTL and bench checks and the
+record were not run) gave SIGNOFF FAIL with placement, macros, parasitics,
+routing, power and ir passing:
+
+.. code-block:: none
+
+   OPEN  slack        setup/func/SS -0.1069 ns, u_merge.u_realign...source[1] to ...g_row[0].g_bank[6].stored[3]; 611 of 18358 endpoints, 14.22 ns in all
+                      hold/func/FF -0.011722 ns, u_merge.u_resolve.g_slot[0].first to record_lane[0]; 26 endpoints
+                      hold/func/SS -0.002513 ns, u_stage0.u_ram/rd_out[168] to u_dealer.spare_data[168]; 3 endpoints
+   OPEN  clocks       slew/func/TT 90.777 ps (at most 60) at u_merge.u_reader.current_base[6]/CLK, 22 of 6648 pins; port skew passes (30.3 ps)
+   OPEN  electrical   slew/func/SS 259 pins, worst _55577_/C 0.6113 ns (at most 0.32); TT 41 and FF 27 pins, worst u_tile4/feed_data[94]
+   PASS  ir           1.333% (9.33 mV)
+   PASS  power        85.327 mW (macros 56.219 mW)
+   FAIL  levels       jtok_tile: no run of its own has judged this GDS
+   ERROR goals        bench_bytes_per_cycle not measured (bench not in the run)
+
+Port skew (top-f6: 59.0 ps) now passes. The levels item fails because the
+tile's GDS that the top's merge reads was written again after tile-f10's
+sign-off run (the views target rewrites the tile's merged GDS); the tile's
+sign-off has to run again on it before the top's full run. The goals error
+comes from leaving the bench out of this run.

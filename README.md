@@ -37,7 +37,10 @@ each level:
   ps). Routed to GDS with 0 router violations. The flow's final report on
   the extracted database reads setup -106.9 ps (`u_merge.u_realign`),
   hold -11.7 ps (33 endpoints) and 259 slew misses (feed tree branches and
-  placement-repair buffers). It has not been signed off, and the ECO stage
+  placement-repair buffers). A partial sign-off run (slack, clocks,
+  electrical, ir, power and the layout checks; no drc, lvs or bench) read
+  the same slack and slew, clock slew 90.8 ps at 22 pins, port skew 30.3
+  ps (passes), IR 1.333% and 85.3 mW; it is not a sign-off. The ECO stage
   was not run on it (runs/top_closure.rst).
 - top-f7 (commit 705b00c): its final global route read setup -238.9 ps
   and hold -32.4 ps, both from skew between gated clock branches; its
@@ -113,6 +116,9 @@ Open, in the order they block sign-off:
 - Flat timing, the top's power ratios, the three power figures of the
   block and `make handoff` need a routed top on tile-f10; no release was
   made.
+- The tile's merged GDS was written again after tile-f10's sign-off
+  run, so the top's `levels` check reads a tile GDS that no tile run has
+  judged (top-f8 partial run). The tile's sign-off must run again on it.
 - Congestion regions for the splitter, dealer and merge: none is in use;
   the port channels beside the tape SRAMs stay the top's tightest routing
   (top-t7).
