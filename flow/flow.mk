@@ -63,11 +63,19 @@ flow_from.finish := finish
 # flow-LEVEL-redo-STAGE first drops STAGE and every stage after it. A stage
 # is out of date when the content of its inputs has changed
 # (flow/stage_stamps.sh), not their dates.
+#
+# The flow merges the GDS again on every call of its finish target (a phony
+# prerequisite), and the new file carries a new time stamp, so a sign-off
+# run made on the old file no longer matches it. The finish stage is
+# therefore skipped while its GDS stands; stage_stamps.sh removes the GDS
+# when an input of the stage or an earlier one changes.
+flow_skip.finish = test -s $(call flow_results,$(1))/6_final.gds ||
+
 define flow_stage
 .PHONY: flow-$(1)-$(2) flow-$(1)-redo-$(2)
 flow-$(1)-$(2): $(flow_needs.$(1))
 	flow/stage_stamps.sh $(1) base
-	$$(call flow_make,$(1)) $(2)
+	$(call flow_skip.$(2),$(1)) $$(call flow_make,$(1)) $(2)
 flow-$(1)-redo-$(2): $(flow_needs.$(1))
 	flow/stage_stamps.sh $(1) base
 	$$(call flow_make,$(1)) $$(addprefix clean_,$$(flow_from.$(2)))
