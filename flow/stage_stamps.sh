@@ -41,7 +41,10 @@ stage_inputs() {
       fi
       ;;
     floorplan)
-      ls flow/common/scan_connect.tcl flow/$level/*.tcl | grep -v -e grt_ -e power_sources
+      # the level's own scripts, less those of the later stages and those
+      # that no stage runs
+      ls flow/common/scan_connect.tcl flow/$level/*.tcl |
+        grep -v -e grt_ -e power_sources -e eco.tcl -e sram_clock -e clock_trunk -e gate_balance -e clock_fix -e final_report
       ;;
     place)
       ls flow/common/scan_stitch.tcl
@@ -49,7 +52,7 @@ stage_inputs() {
     cts)
       ls flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/jtok/clock_fix.tcl
       if [ "$level" = jtok ]; then
-        ls flow/jtok/sram_clock.tcl flow/jtok/gate_balance.tcl
+        ls flow/jtok/sram_clock.tcl flow/jtok/clock_trunk.tcl flow/jtok/gate_balance.tcl
       fi
       ;;
     route)
@@ -58,6 +61,7 @@ stage_inputs() {
     finish)
       ls flow/common/final_report.tcl
       if [ "$level" = jtok ]; then
+        ls flow/jtok/final_report.tcl
         # the routed tile's layout is merged into the top's GDS
         ls build/flow/jtok_tile/results/asap7/jtok_tile/base/6_final.gds
       fi

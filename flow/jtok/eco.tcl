@@ -32,7 +32,22 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 10 -verbose
 repair_timing -hold -hold_margin 8 -verbose
+
+# Only new and resized cells are legalized. The others are locked, so that
+# their nets keep their routes.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [dict get $before $name] eq [placement_key $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Every net on a new, resized or moved instance loses its wires, so that

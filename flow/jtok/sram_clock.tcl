@@ -63,6 +63,9 @@ foreach ram [$block getInsts] {
 }
 utl::info FLW 933 "$removed buffers removed ahead of SRAM clock gates"
 
-# The gated branches against each other (flow/jtok/gate_balance.tcl), once
-# the SRAM gates have moved, since these reach no register.
+# The branches that reach no tile share their first delay buffers
+# (flow/jtok/clock_trunk.tcl), and the gated branches are then balanced
+# against each other (flow/jtok/gate_balance.tcl). Both follow the SRAM
+# gates' moves, since those reach no register.
+source $::env(JTOK_ROOT)/flow/jtok/clock_trunk.tcl
 source $::env(JTOK_ROOT)/flow/jtok/gate_balance.tcl
