@@ -377,6 +377,16 @@ acknowledge arrives. The hold register is stable while the acknowledge is
 high. The ring side also synchronizes the core reset and treats its snapshot
 as invalid while it sees it.
 
+The top's tree brings its registers and gates to about 960 ps at the slow
+corner, level with the tiles' registers behind their pins and their own
+trees. The tiles hang on the tree builder's H-tree. Every branch that
+reaches no tile hangs on a copy of that H-tree behind a trunk of 14 buffers
+that all of them share, so that the delay which matches the tiles lies on
+the common part of every path between the top's registers and OCV does not
+count it twice. Each gate is then moved by whole buffer stages towards the
+mean of all registers, and the ungated registers' tree as a whole towards
+the gated ones.
+
 Both resets use three-stage synchronizers. Handshake flops of the ports
 (``in_ready``, ``out_valid``, ``ring_out_valid`` and the input pin registers)
 are held in reset while either of the last two stages is low, so they stop

@@ -577,3 +577,156 @@ tile's GDS that the top's merge reads was written again after tile-f10's
 sign-off run (the views target rewrites the tile's merged GDS); the tile's
 sign-off has to run again on it before the top's full run. The goals error
 comes from leaving the bench out of this run.
+
+top-f8 clock paths and the tile's sign-off again
+------------------------------------------------
+
+The tile's sign-off ran again on its merged GDS of 24 December
+(``signoff run signoff/jtok_tile.toml -j 6 --record`` at commit d3e0c0b)
+and gave SIGNOFF PASS, 27 checks, with the same figures as tile-f10, so the
+top's ``levels`` item can read a run on the GDS that it merges. The flow's
+finish target merges the GDS again on every call, with a new time stamp in
+the file; since d3e0c0b the finish stage is left alone while its GDS
+stands.
+
+``make flat-timing`` on top-f8 with tile-f10 (both routed, extracted):
+
+.. code-block:: none
+
+   FLAT func slow: FAIL, setup -106.9 ps (TNS -14805.7), hold -46.1 ps (TNS -7343.6)
+   FLAT func fast: FAIL, setup 308.8 ps (TNS 0.0), hold -56.7 ps (TNS -14670.5)
+   FLAT shift slow: FAIL, setup 527.1 ps (TNS 0.0), hold -2.5 ps (TNS -5.9)
+   FLAT shift fast: FAIL, setup 710.2 ps (TNS 0.0), hold -24.7 ps (TNS -2528.5)
+
+The five worst flat hold paths at the fast corner run from ``in_data`` to
+the splitter's beat registers. The SDC's ``at_mean_arrival`` averages over
+every register it sees, and in the flat netlist most of them sit inside
+the tiles, about 500 ps ahead of the top's own registers, so the stream
+ports' reference pin becomes a tile register (423 ps) and the minimum
+input delay of 0 reads that much earlier than at the top's own sign-off.
+These flat port misses therefore count from another reference than the
+port budgets; the internal flat misses were not separated from them.
+
+A session of its own on top-f8's extracted database read the clock
+arrival of every register and grouped them by clock gate. The worst setup
+path launches from ``u_merge.u_realign.g_bank_entry[6].g_half[1].source[1]``
+(behind ``_71159_``, mean 932.1 ps) and captures at
+``g_row[0].g_bank[6].stored[3]`` (its gate's mean 946.3 ps), so its
+registers' nominal skew helps it by 14 ps. The slow-corner report shows
+the cause:
+
+.. code-block:: none
+
+   launch clock  0.9308 ns (late derate)    capture clock  0.8282 ns (early derate)
+   clock reconvergence pessimism  0.0231 ns (common up to clkbuf_1_0_0_clk)
+   launch branch: clkbuf_2_0_0_clk, delaybuf_257_clk to delaybuf_275_clk (19 delay buffers), leaf, gate, 3 buffers
+   capture branch: clkbuf_2_1_0_clk, delaybuf_195_clk to delaybuf_192_clk (20 delay buffers), gate, 2 buffers
+
+The tree builder treats the tiles (about 490 ps of insertion delay in
+their Liberty views) and the clock gates as sinks of one tree and balances
+every gate branch against the tiles with a chain of 14 to 24 delay buffers
+of its own, hung below the H-tree's second level. Two top registers on
+different branches share only the first two or three buffers of the tree,
+so 5% OCV counts about 700 ps of clock on each side apart, some 70 ps on
+this path after the 23 ps of credit.
+
+top-f8's databases were lost after this reading: an edit of
+``flow/jtok/eco.tcl``, which ``flow/stage_stamps.sh`` counted as a
+floorplan input like every other script in ``flow/jtok``, made the ECO
+target redo the top from its floorplan. The ECO stage was therefore not run
+on top-f8. Since 986b5c4 the scripts of later stages, and the ECO script
+that no stage runs, are left out of the floorplan's inputs.
+
+top-f9: a shared trunk for the branches that reach no tile
+----------------------------------------------------------
+
+top-f9 is commit 986b5c4, built at 12 threads on tile-f10's views from the
+floorplan on. Its placement is top-f8's (same inputs and thread count,
+``3_place.odb`` of the same size). ``flow/jtok/clock_trunk.tcl`` runs after
+the SRAM gates have moved and ahead of the gate balance. It classes every
+buffer of ``clk`` by what its subtree reaches: tiles only, no tile, or
+both. The buffers that reach both (the root, both first-level and all four
+second-level buffers, one delay buffer and the seven leaf buffers beside
+the tiles) are copied in place for the branches that reach no tile, which
+move to the copies. The first 14 delay buffers of each such branch go, and
+14 buffers go ahead of the copy's root instead, so every top register
+shares them. The tiles keep the original tree, and the tree builder's
+dummy loads stay on the buffers that they load.
+
+.. code-block:: none
+
+   [INFO FLW-0971] clock trunk: 13 branches reach no tile, with delay chains of 14 to 24 buffers
+   [INFO FLW-0974] clock trunk: 14 shared buffers, 13 branches moved to 16 copied buffers, 182 chain buffers removed, 0 branches kept on the tiles' tree
+   [INFO FLW-0965] gate balance: gate means 955.3 to 991.9 ps, all registers 966.7 ps
+   [INFO FLW-0952] clock balance round 1: register tree 961.7 ps (549 registers), gated tree 965.3 ps (5904 registers), gap 3.6 ps
+
+The same script in a session of its own on top-f8's tree database, with
+placement parasitics and no rebalance, took setup from -106.8 to -84.1 ps
+and hold from -70.0 to -62.7 ps; its worst setup endpoints became the
+``tape_buf_free`` inputs of the tiles, whose clock now shares only the port
+with the top's registers. After the tree's repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the tree's repair
+     - top-f8
+     - top-f9
+   * - Setup (placement parasitics, slow)
+     - -34.1 ps, 8 endpoints
+     - -23.4 ps, 2 endpoints (``u_splitter.beats_accepted``)
+   * - Hold
+     - -27.7 ps
+     - -11.5 ps (``u_splitter.beat_valid``)
+   * - Hold buffers
+     - 427
+     - 161
+   * - Spread of the gate means
+     - 40.8 ps
+     - 36.6 ps
+
+The first global route was clean after 21 extra iterations. On its
+parasitics the clock balance read the register tree 11.3 ps early, added
+one buffer and stopped at 12.3 ps late, since it turns only once. The
+repair fixed 432 slew misses (624 buffers) and one capacitance miss, took
+setup to -19.5 ps at ``u_tile7/tape_buf_free[1]`` (120 buffers, 312
+resized) and hold from 1,414 endpoints to +4.4 ps with 2 buffers and
+resizing. The second global route was clean after 15 extra iterations
+(1,026,608 um):
+
+.. code-block:: none
+
+   [INFO FLW-0920] slow setup: worst slack -40.8 ps, total negative slack -321.3 ps
+   [INFO FLW-0920] slow hold: worst slack 10.6 ps, total negative slack 0.0 ps
+   [INFO FLW-0920] fast setup: worst slack 242.7 ps, total negative slack 0.0 ps
+   [INFO FLW-0920] fast hold: worst slack -15.8 ps, total negative slack -931.4 ps
+   u_tile1/tape_buf_free[1] (jtok_tile)                         -40.78 (VIOLATED)
+   u_tile0/tape_wr_ack (jtok_tile)                              -34.42 (VIOLATED)
+   u_merge.u_realign.g_transform[1].g_entry[5].relative[4]/D   -27.85 (VIOLATED)
+   u_merge.u_resolve.g_slot[10].count1[4]/D (hold, fast)        -15.83 (VIOLATED)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Second global route
+     - top-f8
+     - top-f9
+   * - Setup, slow
+     - -83.4 ps, TNS -2,585.6 ps
+     - -40.8 ps, TNS -321.3 ps
+   * - Hold, slow
+     - -5.9 ps
+     - +10.6 ps
+   * - Hold, fast
+     - -4.3 ps, TNS -8.9 ps
+     - -15.8 ps, TNS -931.4 ps
+   * - Extra iterations, first and second route
+     - 24 and 18
+     - 21 and 15
+
+The worst setup paths now end at the tiles' ``tape_buf_free`` and
+``tape_wr_ack`` inputs. Their launch registers sit behind the trunk and
+their tiles' clock pins on the original tree, which share only the port, so
+these paths lost the few buffers of common tree that they had. The fast
+hold misses are inside the merge's resolve slots. Detailed routing went
+ahead with both.
