@@ -133,7 +133,37 @@ if {$unread > 0.001 * $drivers} {
 # constraints
 # The mode's top SDC applies to the whole hierarchy, with clocks propagated.
 set ::clock_tree_built 1
-source [dict get $inputs sdc]
+
+# port reference
+# The SDC's at_mean_arrival averages over every register that it reaches. In
+# the flat netlist most of those are the tiles', about 500 ps ahead of the
+# top's own, whereas the top's sign-off and its Liberty views count the port
+# budgets from the top's own registers, the tiles being macros there. So the
+# helper is read first and made to leave the tiles' registers out, and the
+# SDC is read without its line that would read the helper again.
+set helper /opt/signoff/sdc.tcl
+source $helper
+rename ::clock_arrival::latencies ::clock_arrival::every_latency
+proc ::clock_arrival::latencies {{skip {}}} {
+  set found {}
+  dict for {clock pins} [::clock_arrival::every_latency $skip] {
+    dict for {pin corners} $pins {
+      if {![string match u_tile* [sta::get_full_name $pin]]} {
+        dict set found $clock $pin $corners
+      }
+    }
+  }
+  return $found
+}
+set sdc_file [open [dict get $inputs sdc]]
+set sdc_lines [split [read $sdc_file] \n]
+close $sdc_file
+set helper_line [lsearch -regexp $sdc_lines "^source\\s+[string map {. \\.} $helper]\\s*\$"]
+if {$helper_line < 0} {
+  fail "[dict get $inputs sdc] does not read $helper"
+} else {
+  uplevel #0 [join [lreplace $sdc_lines $helper_line $helper_line] \n]
+}
 
 # clock gates in scan shift
 # OpenSTA passes no rising edge through an ICG whose SE pin is held at 1,

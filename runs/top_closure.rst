@@ -730,3 +730,26 @@ their tiles' clock pins on the original tree, which share only the port, so
 these paths lost the few buffers of common tree that they had. The fast
 hold misses are inside the merge's resolve slots. Detailed routing went
 ahead with both.
+
+ECO stage, tried on the routed tile
+-----------------------------------
+
+``flow/jtok/eco.tcl`` had never run. While top-f9 was in detailed routing
+it ran on tile-f10's routed database in a scratch variant at 3 threads
+(``make -C $FLOW_HOME ... run RUN_SCRIPT=flow/jtok/eco.tcl``). Loading,
+the incremental global route, the repairs and the locked legalization ran
+without error; the tile meets timing, so nothing was repaired:
+
+.. code-block:: none
+
+   [INFO RSZ-0098] No setup violations found
+   [INFO RSZ-0033] No hold violations found.
+   [INFO FLW-0940] ECO: 0 nets touched, 0 wires removed
+   [INFO DRT-0199]   Number of violations = 502.
+
+The detailed router then routed the whole tile again from its guides
+rather than only the nets without wires: its first iteration took more
+than 12 minutes and left 502 violations on a tile whose routing had none.
+It was stopped there. On the top an ECO round therefore costs about one
+detailed routing (2 h 25 min in top-f8), which did not fit after top-f9 in
+this session, and the stage was not run on the top.
