@@ -579,15 +579,19 @@ Known limits
   (27 checks, runs/tile_full.rst). The last top that went through sign-off,
   top-f6 on tile-f9's views, failed slack, electrical and clocks, and each
   miss stands in ``signoff/pending`` with its figure. top-f8, on
-  tile-f10's views, is routed clean but has not been signed off; the
-  flow's final report on its extracted database reads setup -106.9 ps,
-  hold -11.7 ps and 259 slew misses (runs/top_closure.rst).
+  tile-f10's views, was routed clean but not signed off; the flow's final
+  report on its extracted database read setup -106.9 ps, hold -11.7 ps
+  and 259 slew misses. top-f9 shares the top's clock delay on one trunk
+  and read setup -40.8 ps at its second global route, but its detailed
+  routing was stopped unfinished (runs/top_closure.rst).
 - The top's gated clock branches spread by about 110 ps at the slow corner
   after the tree builder (register means of 907 to 1,014 ps behind the
   103 gates on ``clk`` that no other gate feeds, top-f7).
   ``flow/jtok/gate_balance.tcl`` moves each gate towards the mean and
-  left a spread of 40.8 ps in top-f8; ``flow/jtok/clock_fix.tcl``
-  balances the register tree against the gated tree as a whole.
+  left a spread of 40.8 ps in top-f8 and 36.6 ps in top-f9;
+  ``flow/jtok/clock_fix.tcl`` balances the register tree against the
+  gated tree as a whole. Paths between the top's registers and the tiles
+  share only the clock port, about 960 ps of clock on the top's side.
 - The power figures above are those of top-f4 with tile-f6. The tile's own
   figures for tile-f10 are 5.016 mW at full load, 1.515 mW at quarter load
   and 0.324 mW idle, with 100% of 82,010 pins annotated at the typical

@@ -321,6 +321,16 @@ macros left out.
      - 0 (router)
      - n/a
      - :doc:`top_closure`
+   * - top-f9
+     - top
+     - detailed routing stopped after 12 passes (253 violations)
+     - -40.8 (second global route)
+     - -0.32 (second global route)
+     - -15.8 (fast, second global route)
+     - 0 (after 21 and 15 extra iterations)
+     - 253 (router, stopped)
+     - n/a
+     - :doc:`top_closure`
    * - bench-w1
      - top
      - RTL bench

@@ -753,3 +753,30 @@ than 12 minutes and left 502 violations on a tile whose routing had none.
 It was stopped there. On the top an ECO round therefore costs about one
 detailed routing (2 h 25 min in top-f8), which did not fit after top-f9 in
 this session, and the stage was not run on the top.
+
+top-f9 detailed routing, stopped
+--------------------------------
+
+Detailed routing of top-f9 at 12 threads (peak 25.9 GB) converged more
+slowly than top-f8's, and its later passes still took about 8 minutes each:
+
+.. code-block:: none
+
+   top-f9  31003  8209  7445  1946  1205  973  849  771  605  535  294  253
+   top-f8  33435  8325  7430  1452   685  599  311  213  106  100   51   45
+
+It was stopped after the twelfth pass (2 h 24 min), since the rest would
+not have ended, been finished and been signed off within the session. In
+the router's report after the tenth pass, 235 of the 294 violations
+(end-of-line keep-out, shorts and spacing on M2 to M5 between signal nets)
+lie in one spot of about 8 by 1 um at x 125 to 133 um, y 164.5 um, in the
+spine between ``u_tape2`` and ``u_tape3``, where 443 cells stand in 12 by
+4 um of the global-route database. Placement is top-f8's, whose routing
+converged, so the spot comes from what changed after placement: the
+trunk's and the copied tree buffers beside the spine and the repairs that
+followed them. A 20 by 10 um window around the spot (x 120 to 140, y 160
+to 170), beside the feed stage's leaf buffers and the first-level clock
+buffer, held 966 cells on 122.0 um2 after placement and 1,103 cells on
+140.7 um2 (70% of the window) in the global-route database, among them
+32 setup-repair buffers and 13 hold buffers. The global-route database
+(``5_1_grt.odb``) of commit 986b5c4 is the next run's starting point.

@@ -27,21 +27,27 @@ in the last column; runs/runs.rst gives each run's commit. The last run of
 each level:
 
 - tile-f10 (commit fb0de94, RTL of 566f2d4 for the tile): SIGNOFF PASS, 27
-  checks passed, recorded at commit 8cfd134. Setup +18.5 ps, hold +12.2
-  ps, port skew 26.3 ps (tile-f9: 64.3), IR 0.206%
-  (runs/tile_full.rst). `flow/jtok/clock_fix.tcl` balanced the tile's
-  register tree against its gated tree.
-- top-f8 (commit fccd3be, on tile-f10's views, 12 threads): top-f7 with
-  the gated clock branches balanced gate by gate
-  (`flow/jtok/gate_balance.tcl`; spread of the gate means 106.7 to 40.8
-  ps). Routed to GDS with 0 router violations. The flow's final report on
-  the extracted database reads setup -106.9 ps (`u_merge.u_realign`),
-  hold -11.7 ps (33 endpoints) and 259 slew misses (feed tree branches and
-  placement-repair buffers). A partial sign-off run (slack, clocks,
-  electrical, ir, power and the layout checks; no drc, lvs or bench) read
-  the same slack and slew, clock slew 90.8 ps at 22 pins, port skew 30.3
-  ps (passes), IR 1.333% and 85.3 mW; it is not a sign-off. The ECO stage
-  was not run on it (runs/top_closure.rst).
+  checks passed, recorded at commit 8cfd134, and again on the tile's
+  merged GDS at commit d3e0c0b with the same figures. Setup +18.5 ps, hold
+  +12.2 ps, port skew 26.3 ps, IR 0.206% (runs/tile_full.rst,
+  runs/top_closure.rst).
+- top-f9 (commit 986b5c4, on tile-f10's views, 12 threads): top-f8 with a
+  shared clock trunk (`flow/jtok/clock_trunk.tcl`). Every branch of `clk`
+  that reaches no tile hangs on a copy of the H-tree behind 14 buffers
+  that all of them share, instead of 14 to 24 delay buffers of its own,
+  so OCV no longer counts that delay twice. Second global route: setup
+  -40.8 ps (top-f8: -83.4 ps), TNS -321 ps (-2,586 ps), hold +10.6 ps
+  at the slow and -15.8 ps at the fast corner, no overflow.
+  Its detailed routing was stopped after 12 passes with 253 violations,
+  most of them in one dense spot of the spine, so top-f9 has no routed
+  database and no sign-off (runs/top_closure.rst).
+- top-f8 (commit fccd3be): routed clean with the gate balance
+  (`flow/jtok/gate_balance.tcl`); the flow's final report read setup
+  -106.9 ps, hold -11.7 ps and 259 slew misses, a partial sign-off run
+  the same slack, clock slew 90.8 ps at 22 pins and IR 1.333%. Its
+  databases were lost when an edit of the ECO script redid the top from
+  its floorplan, so neither the ECO stage nor a full sign-off ran on it
+  (runs/top_closure.rst).
 - top-f7 (commit 705b00c): its final global route read setup -238.9 ps
   and hold -32.4 ps, both from skew between gated clock branches; its
   detailed routing was stopped after 10 iterations.
@@ -60,8 +66,8 @@ for the top-f6 report (one register drove all 2,560 write-data inputs).
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Core clock, tile, sign-off (slow corner for setup, fast for hold) | no negative slack | setup +18.5 ps, hold +12.2 ps | tile-f10 |
-| Core clock, top, sign-off | no negative slack | setup -176.2 ps (BIST write data to the SRAMs, 1,143 endpoints), hold -56.7 ps (merge release registers, 350 endpoints); top-f8 not signed off (flow's final report on the extracted database: setup -106.9 ps, hold -11.7 ps, 259 slew misses) | top-f6; top-f8 |
-| Core clock, flat across both levels (`make flat-timing`) | no negative slack | functional: setup -178.7 ps, hold -57.5 ps (slow) and -56.7 ps (fast); shift: hold -30.0 and -56.7 ps | top-f6, tile-f9 |
+| Core clock, top, sign-off | no negative slack | setup -176.2 ps (BIST write data to the SRAMs, 1,143 endpoints), hold -56.7 ps (merge release registers, 350 endpoints); top-f8 not signed off (partial sign-off run: setup -106.9 ps, hold -11.7 ps); top-f9 second global route: setup -40.8 ps, hold -15.8 ps (fast) | top-f6; top-f8; top-f9 |
+| Core clock, flat across both levels (`make flat-timing`) | no negative slack | functional: setup -106.9 ps, hold -46.1 ps (slow) and -56.7 ps (fast); shift: hold -2.5 and -24.7 ps; the worst hold paths were stream ports timed from a tile register, which `flow/flat_timing.tcl` no longer does since 13b8e1c | top-f8, tile-f10 |
 | Input accepted, full-rate workload | at least 31.7 bytes per cycle | 32.000 bytes per cycle (RTL with the feed stage) | bench `+test=workload` |
 | Latency, result at tile port to first word at `out_data` | at most 8 cycles | 7 cycles (merge unit bench) | `make latency` |
 | Short streams of L bytes | at least L/(ceil(L/32)+6) bytes per cycle | met for L = 64, 100, 160, 200 | bench `+test=rate` |
@@ -76,7 +82,7 @@ for the top-f6 report (one register drove all 2,560 write-data inputs).
 | Four-state reset check on netlists (`make fourstate-final`) | no control output unknown after reset | PASS on the final netlists of both levels | tile-f9, top-f6 |
 | Mutants caught (sign-off bars 85% and 70%) | pass | tile 90.0% and 95.0%; top 90.0% and 75.0% on the RTL with one write-data register per SRAM | tile-f10; `signoff run --only mutants` at fb0de94 |
 | RTL coverage (bars 90% of lines and branches) | pass | tile run 100% and 100%; PASS in CI | tile-f7, `make test` |
-| Sign-off at both levels | SIGNOFF PASS | tile: SIGNOFF PASS (27 passed); top: slack, electrical and clocks fail on top-f6, top-f8 routed but not signed off | tile-f10, top-f6 |
+| Sign-off at both levels | SIGNOFF PASS | tile: SIGNOFF PASS (27 passed, again on its merged GDS at d3e0c0b); top: slack, electrical and clocks fail on top-f6; top-f8 and top-f9 not signed off | tile-f10, top-f6 |
 
 Planned sizes. The plan estimated 24,000 cells for a tile and 16,000 for the
 top. The tile synthesizes to 19,351 cells and places 25,468 with its clock
@@ -97,28 +103,24 @@ coverage. CI passed on a clean clone of 0e62a68 (about 10 minutes).
 
 Open, in the order they block sign-off:
 
-- Top sign-off on tile-f10's views: top-f8 (commit fccd3be) is routed
-  clean, with the gated branches balanced gate by gate, which took the
-  final global route from setup -238.9 and hold -32.4 ps (top-f7) to
-  -83.4 and -5.9 ps. On the extracted database the flow reads setup
-  -106.9 ps (into `u_merge.u_realign`), hold -11.7 ps and 259 slew misses,
-  41 of them on feed tree branches at the tile pins (up to 225.5 ps
-  against the tile's 60 ps). Next: sign-off on top-f8, then the ECO stage
-  (`make flow-jtok-eco`, signed by signoff/jtok_eco.toml), which has not
-  been run; the feed branches' slew points back at the feed tree's
-  buffer placement (runs/top_closure.rst).
-- The top-f6 misses (signoff/pending) stand until a top is signed off on
-  the new RTL and tree corrections: its BIST write-data tree, release
-  hold, port skew and clock slew are addressed at their causes in top-f7
-  and top-f8
-  (one write-data register per SRAM, `flow/jtok/clock_fix.tcl`, hold
-  repair after global routing), which no sign-off has yet read.
-- Flat timing, the top's power ratios, the three power figures of the
-  block and `make handoff` need a routed top on tile-f10; no release was
-  made.
-- The tile's merged GDS was written again after tile-f10's sign-off
-  run, so the top's `levels` check reads a tile GDS that no tile run has
-  judged (top-f8 partial run). The tile's sign-off must run again on it.
+- Top sign-off on tile-f10's views: top-f9 (commit 986b5c4) shares the
+  clock delay that matches the tiles on one trunk, which took the second
+  global route from setup -83.4 ps (top-f8) to -40.8 ps, now at the tiles'
+  `tape_buf_free` and `tape_wr_ack` inputs, with hold -15.8 ps at the fast
+  corner inside the merge's resolve slots. Its
+  detailed routing converged slowly around one dense spot between
+  `u_tape2` and `u_tape3` and was stopped at 253 violations; the next run
+  starts from its global-route database (runs/top_closure.rst).
+- The ECO stage (`make flow-jtok-eco`, signed by signoff/jtok_eco.toml)
+  has not run on a top. Tried on the routed tile, its detailed routing
+  routed the whole block again, so a round on the top costs about one
+  detailed routing (runs/top_closure.rst).
+- Slew at the tiles' feed pins (top-f8: 41 pins up to 225.5 ps against
+  the tile's 60 ps) points back at the feed tree's buffer placement, which
+  detailed routing makes longer than global routing planned.
+- Flat timing on the new port reference, the top's power ratios, the
+  three power figures of the block, the IR map and `make handoff` need a
+  routed top on tile-f10; no release was made.
 - Congestion regions for the splitter, dealer and merge: none is in use;
   the port channels beside the tape SRAMs stay the top's tightest routing
   (top-t7).
