@@ -99,7 +99,7 @@ with a faulty-SRAM BIST run), the four-state reset check on RTL, the merge
 latency bench, the constraints of both levels by mode, the tile's budgets
 from the top's measured paths, the integration notes (doc/integration.rst)
 with generated pin tables, the hand-off target and its check, and CI with
-coverage. CI passed on a clean clone of 0e62a68 (about 10 minutes).
+coverage. CI passed on a clean clone of 13b8e1c (about 11 minutes).
 
 Open, in the order they block sign-off:
 
