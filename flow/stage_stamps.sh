@@ -73,7 +73,9 @@ mkdir -p "$stamps"
 number=1
 changed=""
 for stage in synth floorplan place cts route finish; do
-  hash=$(stage_inputs $stage | sort | xargs sha1sum | sha1sum | cut -d' ' -f1)
+  # paths relative to the checkout, so that a checkout elsewhere on the
+  # same build folder keeps its results
+  hash=$(stage_inputs $stage | sed "s#^$PWD/##" | sort | xargs sha1sum | sha1sum | cut -d' ' -f1)
   if [ -z "$changed" ] && [ "$hash" != "$(cat "$stamps/$stage" 2>/dev/null || true)" ]; then
     changed=$stage
     first=$number
