@@ -10,9 +10,9 @@ the block can be timed and checked hierarchically.
 The dealer's feed bus reaches the tiles through a register stage halfway up
 the spine (``u_feed_stage``), so every ``feed_*`` signal arrives at a tile one
 cycle after the dealer drives it. The stage adds one cycle between an input
-beat and its entries at the output, and changes no port. No layout has been
-built with it yet, so the layout, timing, power and scan figures below come
-from runs top-f4 and tile-f6, which predate it, and each names its run.
+beat and its entries at the output, and changes no port. The layout,
+power and hand-off figures below come from the routed top top-f9r on
+tile-f10. Every figure names its run.
 
 Outline and placement
 ---------------------
@@ -399,7 +399,7 @@ core, so chip signals must route around the block.
 Power figures
 -------------
 
-The figures come from ``make power-ratios`` on top-f4 with tile-f6
+The figures come from ``make power-ratios`` on top-f9r with tile-f10
 (``build/power/summary.txt``). Each is sign-off's power check on the routed
 database with the activity of one bench run, in mW. The top counts each tile
 at the tile's own power for the same run. The ``jtok`` columns give the top's
@@ -420,35 +420,35 @@ macro power after the eight tiles. The block is the top with its eight tiles.
      - Block SRAMs
      - Block total
    * - Full load
-     - 5.115
+     - 5.016
      - none
-     - 5.115
-     - 22.804
-     - 56.166
-     - 78.970
-     - 63.727
-     - 56.166
-     - 119.893
+     - 5.016
+     - 27.634
+     - 56.210
+     - 83.844
+     - 67.759
+     - 56.210
+     - 123.969
    * - Quarter load
-     - 1.537
+     - 1.515
      - none
-     - 1.537
-     - 9.805
-     - 45.009
-     - 54.814
-     - 22.104
-     - 45.009
-     - 67.113
+     - 1.515
+     - 10.534
+     - 45.019
+     - 55.553
+     - 22.658
+     - 45.019
+     - 67.677
    * - Idle
-     - 0.320
+     - 0.324
      - none
-     - 0.320
-     - 5.114
+     - 0.324
+     - 4.496
      - 41.289
-     - 46.403
-     - 7.672
+     - 45.785
+     - 7.088
      - 41.289
-     - 48.961
+     - 48.377
 
 .. list-table:: Activity of the power figures
    :header-rows: 1
@@ -462,33 +462,34 @@ macro power after the eight tiles. The block is the top with its eight tiles.
    * - Full load
      - ``+test=workload``, input at 32 bytes per cycle
      - 413 to 33,213
-     - 100% of 83,370 (tile), 100% of 180,384 (top)
+     - 100% of 82,010 (tile), 100% of 192,099 (top)
      - typical (TT, 0.7 V), functional mode
-     - top-f4, tile-f6
+     - top-f9r, tile-f10
    * - Quarter load
      - ``+test=quarter``, input offered in a quarter of the cycles (8 GB/s)
      - 413 to 8,602
      - as above
      - as above
-     - top-f4, tile-f6
+     - top-f9r, tile-f10
    * - Idle
      - ``+test=idle``, clocks running, no input
      - 513 to 4,512.5
      - as above
      - as above
-     - top-f4, tile-f6
+     - top-f9r, tile-f10
 
 The activity comes from a simulation without cell delays, so glitch power is
-left out. The block's standard cells draw 12.0% of full load when idle and
-34.7% at quarter load.
+left out. The block's standard cells draw 10.5% of full load when idle and
+33.4% at quarter load.
 
-The full-load IR map of top-f6 (``make ir-picture``, committed as
-runs/jtok_ir_vss.png) shows a worst drop of 1.289% on ``VDD`` at
-``u_stage1.u_ram`` and 1.393% on ``VSS`` at ``u_stage0.u_ram`` at the
-workload's power, 1.611% and 1.741% at 1.25 times that power. The tile's
-own drop is 0.206% (tile-f9), so the block reads about 2.0% per rail at 1.25
-times the power, against 3%. The worst points lie at the staging SRAMs,
-whose 4 mW each is an estimate.
+The full-load IR map of top-f9r (``make ir-picture``, committed as
+runs/jtok_ir_vss.png) shows a worst drop of 1.283% on ``VDD`` at
+``u_stage1.u_ram`` and 1.399% on ``VSS`` at ``u_stage0.u_ram`` at the
+workload's power, 1.604% and 1.749% at 1.25 times that power, against the
+top's share of 2.1%. The tile's own drop is 0.206% at the workload's power
+(tile-f10), 0.26% at 1.25 times, so the block reads about 1.9% on ``VDD``
+and 2.0% on ``VSS`` at 1.25 times the power, against 3%. The worst points
+lie at the staging SRAMs, whose 4 mW each is an estimate.
 
 Estimates
 ---------
@@ -569,34 +570,37 @@ the functional constraints. The top's GDS holds the kit's empty stub for
 every SRAM. The PDK's extraction rules have a single RC corner, so
 the three SPEF files of a level carry the same parasitics. The mode SDCs
 source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, so they read only
-where the sign-off command is installed. No hand-off views from top-f4 are
-recorded.
+where the sign-off command is installed. ``make handoff`` ran on top-f9r
+and tile-f10 (commit 9aba90d) and ``flow/handoff_check.sh`` passed on all
+24 views.
 
 Known limits
 ------------
 
 - The block is not signed off. The tile is: tile-f10 gives SIGNOFF PASS
-  (27 checks, runs/tile_full.rst). The last top that went through sign-off,
-  top-f6 on tile-f9's views, failed slack, electrical and clocks, and each
-  miss stands in ``signoff/pending`` with its figure. top-f8, on
-  tile-f10's views, was routed clean but not signed off; the flow's final
-  report on its extracted database read setup -106.9 ps, hold -11.7 ps
-  and 259 slew misses. top-f9 shares the top's clock delay on one trunk
-  and read setup -40.8 ps at its second global route, but its detailed
-  routing was stopped unfinished (runs/top_closure.rst).
+  (27 checks, runs/tile_full.rst). The top, top-f9r on tile-f10's views,
+  gives SIGNOFF OPEN with 26 checks passed and slack, clocks and
+  electrical open: setup -77.9 ps at the slow corner (595 endpoints,
+  mostly in the merge's realigner), hold -12.6 ps at the fast corner (57
+  endpoints, the tiles' ``tape_claim_buf`` into ``u_tapeN.buf_free``), 138
+  slew misses at the slow corner and 9 at the tiles' feed pins at the
+  fast corner, and clock slew of 91.5 ps at 24 of 6,648 clock pins. Each
+  miss stands in ``signoff/pending`` with its figure (runs/top_closure.rst).
+- Flat timing across both levels (``make flat-timing``) fails on top-f9r:
+  setup -77.9 ps, hold -32.3 ps at the slow and -65.5 ps at the fast
+  corner. The worst hold paths run from the tiles' write-queue registers
+  to the tape SRAMs' write data. The tile's Liberty views give these
+  outputs a single clock-to-output arc 176 ps above the shortest path at
+  the fast corner, so a top timed on the views alone does not see them.
+  Time the block flat, or with the tile's netlist and SPEF, for hold on
+  ``tape_wr_*``.
 - The top's gated clock branches spread by about 110 ps at the slow corner
   after the tree builder (register means of 907 to 1,014 ps behind the
   103 gates on ``clk`` that no other gate feeds, top-f7).
   ``flow/jtok/gate_balance.tcl`` moves each gate towards the mean and
-  left a spread of 40.8 ps in top-f8 and 36.6 ps in top-f9;
-  ``flow/jtok/clock_fix.tcl`` balances the register tree against the
-  gated tree as a whole. Paths between the top's registers and the tiles
-  share only the clock port, about 960 ps of clock on the top's side.
-- The power figures above are those of top-f4 with tile-f6. The tile's own
-  figures for tile-f10 are 5.016 mW at full load, 1.515 mW at quarter load
-  and 0.324 mW idle, with 100% of 82,010 pins annotated at the typical
-  corner (``python3 flow/power_ratio.py --run-levels jtok_tile``, the
-  sign-off power check on the three bench runs); the top's were not
-  measured on a routed top since top-f4.
+  left a spread of 36.6 ps in top-f9; ``flow/jtok/clock_trunk.tcl``
+  gives every branch that reaches no tile one shared trunk of 14
+  buffers. Paths between the top's registers and the tiles share only
+  the clock port, about 960 ps of clock on the top's side.
 - The SRAM is the kit's ``fakeram7_64x256``, with a typical view and an empty
   layout. A real macro must replace it before tape-out.

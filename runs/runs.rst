@@ -331,6 +331,26 @@ macros left out.
      - 253 (router, stopped)
      - n/a
      - :doc:`top_closure`
+   * - top-f9r
+     - top
+     - sign-off (OPEN: slack, clocks, electrical)
+     - -77.9
+     - -9.94
+     - -12.6 (fast)
+     - 0 (top-f9's global route)
+     - 0
+     - 7,561 (routed)
+     - :doc:`top_closure`
+   * - top-t10
+     - top
+     - global route (trial, 3 threads)
+     - -50.5 (second global route)
+     - -0.96 (second global route)
+     - -5.1 (fast, second global route)
+     - 0 (after 14 and 13 extra iterations)
+     - n/a
+     - n/a
+     - :doc:`top_closure`
    * - bench-w1
      - top
      - RTL bench

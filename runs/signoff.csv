@@ -2,20 +2,20 @@ name,figure,value
 jtok,bench_bytes_per_cycle,32
 jtok,bench_power_from_ns,413
 jtok,bench_power_to_ns,33213
-jtok,cell_area_um2,7421.47
+jtok,cell_area_um2,7560.93
 jtok,core_area_um2,89038.2
 jtok,die_area_um2,90337.2
 jtok,excepted_endpoints,5660
 jtok,exceptions,16
-jtok,hold_slack_ns,-0.056746
+jtok,hold_slack_ns,-0.012608
 jtok,max_delays_ns,1
 jtok,multicycles,3
 jtok,period_ns,1
-jtok,power_mw,124.463
-jtok,setup_slack_ns,-0.176216
-jtok,synth_cells,41224
-jtok,timed_endpoints,37308
-jtok,wire_length_um,907062
+jtok,power_mw,123.969
+jtok,setup_slack_ns,-0.077919
+jtok,synth_cells,41674
+jtok,timed_endpoints,37344
+jtok,wire_length_um,913645
 jtok_tile,bench_bytes_per_cycle,32
 jtok_tile,bench_power_from_ns,413
 jtok_tile,bench_power_to_ns,33213

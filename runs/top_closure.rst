@@ -780,3 +780,175 @@ buffer, held 966 cells on 122.0 um2 after placement and 1,103 cells on
 140.7 um2 (70% of the window) in the global-route database, among them
 32 setup-repair buffers and 13 hold buffers. The global-route database
 (``5_1_grt.odb``) of commit 986b5c4 is the next run's starting point.
+
+top-f9 routed again from its global route
+-----------------------------------------
+
+The second detailed routing of top-f9 (top-f9r) started from its
+global-route database at commit 9aba90d, whose stage inputs are those of
+986b5c4, at the same 12 threads. It repeated the first run's passes exactly and then went on:
+
+.. code-block:: none
+
+   31003 8209 7445 1946 1205 973 849 771 605 535 294 253 160 83 66 39 21 21 21
+   10 9 9 5 5 4 4 4 4 4 2 2 2 2 2 2 2 2 2 2 2 0
+   [INFO DRT-0267] cpu time = 20:21:03, elapsed time = 03:38:20, memory = 26020.36 (MB), peak = 31118.43 (MB)
+
+From 21 violations on, all lay in the same spine spot (x 125 to 133 um,
+y 164 to 167 um) and beside it; the last two were M3 spacing between
+``VDD`` and a clock net of the merge's resolve slots at x 125.7 um, y 219.5
+um, cleared by the router's stubborn-tile pass 43. The flow's final report
+on the extracted database, and the sign-off run that followed
+(``signoff run signoff/jtok.toml -j 8 --record``, top-f9r):
+
+.. code-block:: none
+
+   fail setup/func/SS: -0.077919 ns (at least 0), u_merge.u_realign.sample_valid$_SDFF_PN0_/QN to u_merge.idle$_SDFF_PN0_/D; 595 of 18358 endpoints miss, by 9.936 ns in all
+   fail hold/func/FF: -0.012608 ns (at least 0), u_tile2/tape_claim_buf to u_tape2.buf_free[1]$_SDFFE_PP1P_/D; 57 of 18268 endpoints miss, by 0.2115 ns in all
+   fail slew/func/SS: 138 pins over; worst _55323_/C 0.573 ns (at most 0.32), _55319_/C 0.5394 ns (at most 0.32)
+   fail slew/func/FF: 9 pins over; worst u_tile2/feed_data[117] 0.07878 ns (at most 0.06), u_tile4/feed_data[105] 0.07566 ns (at most 0.06)
+   fail slew/func/TT: 91.452 ps (at most 60), u_merge.u_reader.current_base[6]$_DFFE_PP_/CLK; 24 of 6648 pins over
+
+Setup came out 37 ps worse than at the second global route (-40.8 ps). The
+worst path runs from ``u_merge.u_realign.sample_valid`` (fanout 10, 308
+ps of slew at its ``QN``) through two ``BUFx2`` fanout buffers of 24
+loads each and an ``INVx2`` with 200 ps of slew into a chain of AND gates
+to ``u_merge.idle``. Extracted wires load these drivers more than the
+global route's estimate did, and the repair after global routing had
+sized them for that estimate, so the 138 slew misses at the slow corner
+and most of the 595 setup endpoints share one cause: drivers sized on
+estimated parasitics. Fixing them is the ECO stage's job on this
+database. The fast-corner hold misses are the tiles' ``tape_claim_buf``
+outputs into ``u_tapeN.buf_free``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off
+     - top-f6
+     - top-f9r
+   * - Setup, slow
+     - -176.2 ps, 1,143 endpoints
+     - -77.9 ps, 595 endpoints, TNS -9.94 ns
+   * - Hold, fast
+     - -56.7 ps, 350 endpoints
+     - -12.6 ps, 57 endpoints
+   * - Slew misses, slow
+     - 137 (worst 548 ps)
+     - 138 (worst 573 ps)
+   * - Clock slew, typical
+     - 94.5 ps at 28 pins
+     - 91.5 ps at 24 pins
+   * - Verdict
+     - SIGNOFF FAIL, 23 passed
+     - VERDICT_F9R
+
+Every other check passed, DRC included (the deck on 185 of the die's 924
+windows; 156,240 markers in 18 rules that stock blocks break too), and the
+verdict was SIGNOFF OPEN, 26 passed, with slack, clocks and electrical
+open in ``signoff/pending``. IR drop at the workload's power: ``VDD``
+1.283% at ``u_stage1.u_ram``, ``VSS`` 1.399% at ``u_stage0.u_ram`` (at most
+2.1%). Mutants: 90% of all and 75% of control mutants caught.
+
+Own checks on the top-f9r and tile-f10 databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make scan-shift-top``
+     - PASS, 47 chains
+   * - ``make fourstate-final``
+     - PASS, 700 checks on the final netlists of both levels
+   * - ``make gating-final``
+     - PASS, tile 99.3%, top 91.0% (6,051 of 6,648 flops)
+   * - ``make vt-share``
+     - PASS, 0% SLVT at both levels
+   * - ``make power-ratios``
+     - PASS, idle 10.5% and quarter load 33.4% of the block's full-load cell power (67.76 mW)
+   * - ``make flat-timing``
+     - FAIL: setup -77.9 ps, hold -32.3 ps (slow) and -65.5 ps (fast), both modes
+
+Flat timing finds hold misses that the top's sign-off does not see. The
+worst run from a tile's write-queue register to the tape SRAM's write data
+(``u_tile3/u_queue.g_slot[0].word[74]`` to ``u_tape3.u_ram/wd_in[122]`` at
+the fast corner): the register is clocked at 405 ps, the SRAM at 508 ps
+with 50 ps of hold, and the data arrives at 501 ps. Inside the tile the
+path from its clock pin to the output takes 297 ps, while the tile's fast
+Liberty view (written in a session of its own at that corner) gives the
+arc 473 ps. The view keeps one arc for each pin pair, and the output is a
+multiplexer over the queue's slots, so the shortest path lies 176 ps
+below the arc and the top's hold repair never saw it. Which path the
+arc was taken from was not traced. The fix belongs in the tile: a minimum output budget on ``tape_wr_*``
+from these flat figures (about 70 ps at the fast corner), so that the
+tile's own hold repair pads the short paths, then the top rebuilt on the
+new views.
+
+top-t10: the feed stage without a fence, and cell padding
+----------------------------------------------------------
+
+``flow/jtok/feed_stage_place.tcl`` moves the feed stage into the spine
+between tile rows 1 and 2 after global placement and made that area a
+fence region. Legalization then pushed every other cell that global
+placement had left there (about 590 cells) to the fence's edges. Counted in
+10 by 6 um bins, the spine of top-f9 went from at most 62% of standard-cell
+area after global placement to 98% at x 130 to 140 um, y 168 to 174 um, just
+below the fence, and to 96% and 93% just above it. The spot where detailed
+routing of top-f9 stalled (y 164.5 um) lies below that bin, in one at 84%.
+top-f8 had the same placement and its routing converged, so the packed bins
+alone did not stop the router; the trunk's buffers and the repairs of
+top-f9 added to them.
+
+top-t10 is a trial in a scratch variant at 3 threads, run beside top-f9's
+second detailed routing: the feed stage as a group without a region
+(feed_tree.tcl still finds it by the group), and
+``CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1`` for every legalization. The
+other bins stay dense where the feed tree's 2,120 ``BUFx12f`` buffers stand
+at the height of each tile's feed pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Densest 10 by 6 um bin
+     - top-f9
+     - top-t10, no padding
+     - top-t10, padding
+   * - After global placement
+     - 62% (x 140, y 132)
+     - 62%
+     - 62%
+   * - After placement
+     - 98% (x 130, y 168)
+     - 89% (x 140, y 126)
+     - 82% (x 140, y 132)
+   * - After the second global route
+     - 98%
+     - not run
+     - 84%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - top-f9
+     - top-t10
+   * - Extra iterations, first and second route
+     - 21 and 15
+     - 14 and 13
+   * - Setup, slow, second route
+     - -40.8 ps, TNS -321.3 ps (tile ``tape_buf_free`` inputs)
+     - -50.5 ps, TNS -964.3 ps (``u_splitter.beats_accepted``)
+   * - Hold, fast, second route
+     - -15.8 ps, TNS -931.4 ps
+     - -5.1 ps, TNS -15.6 ps
+   * - Wire length, second route
+     - 1,026,608 um
+     - 1,016,128 um
+
+The trial's global placement differs from top-f9's at 3 threads instead of
+12, so part of the setup and hold changes comes from that and not from the
+change. Its worst setup paths end at the splitter's 32-bit beat counter, as
+top-f9's did after the tree (-23.4 ps), and the tile inputs are no longer
+among the five worst. The trial was not routed in detail. Both changes go
+into the next top run.

@@ -10,7 +10,7 @@ start state and realigns the tapes into one output stream. Ten
 `fakeram7_64x256` SRAMs stage the input and hold the tiles' tapes; a register
 ring on its own 50 MHz clock gives access to status and memory BIST.
 
-![Routed top, jtok (run top-f8)](runs/jtok_route.png)
+![Routed top, jtok (run top-f9r)](runs/jtok_route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) with
 [doc/interface.rst](doc/interface.rst) (ports, tape format, ring registers,
@@ -22,38 +22,27 @@ resets), [doc/units.rst](doc/units.rst) (internal interfaces),
 ## Status
 
 The design is **not signed off**. The tile is: tile-f10 gives SIGNOFF PASS.
-The top has not yet been signed off on it. Figures come from the runs named
-in the last column; runs/runs.rst gives each run's commit. The last run of
-each level:
+The top gives SIGNOFF OPEN on it, with slack, clocks and electrical open.
+Figures come from the runs named in the last column; runs/runs.rst gives
+each run's commit. The last run of each level:
 
 - tile-f10 (commit fb0de94, RTL of 566f2d4 for the tile): SIGNOFF PASS, 27
   checks passed, recorded at commit 8cfd134, and again on the tile's
   merged GDS at commit d3e0c0b with the same figures. Setup +18.5 ps, hold
   +12.2 ps, port skew 26.3 ps, IR 0.206% (runs/tile_full.rst,
   runs/top_closure.rst).
-- top-f9 (commit 986b5c4, on tile-f10's views, 12 threads): top-f8 with a
-  shared clock trunk (`flow/jtok/clock_trunk.tcl`). Every branch of `clk`
-  that reaches no tile hangs on a copy of the H-tree behind 14 buffers
-  that all of them share, instead of 14 to 24 delay buffers of its own,
-  so OCV no longer counts that delay twice. Second global route: setup
-  -40.8 ps (top-f8: -83.4 ps), TNS -321 ps (-2,586 ps), hold +10.6 ps
-  at the slow and -15.8 ps at the fast corner, no overflow.
-  Its detailed routing was stopped after 12 passes with 253 violations,
-  most of them in one dense spot of the spine, so top-f9 has no routed
-  database and no sign-off (runs/top_closure.rst).
-- top-f8 (commit fccd3be): routed clean with the gate balance
-  (`flow/jtok/gate_balance.tcl`); the flow's final report read setup
-  -106.9 ps, hold -11.7 ps and 259 slew misses, a partial sign-off run
-  the same slack, clock slew 90.8 ps at 22 pins and IR 1.333%. Its
-  databases were lost when an edit of the ECO script redid the top from
-  its floorplan, so neither the ECO stage nor a full sign-off ran on it
-  (runs/top_closure.rst).
-- top-f7 (commit 705b00c): its final global route read setup -238.9 ps
-  and hold -32.4 ps, both from skew between gated clock branches; its
-  detailed routing was stopped after 10 iterations.
-- top-f6 (commit afaafb0, on tile-f9's views) is the last top that went
-  through the whole sign-off: SIGNOFF FAIL, 23 checks passed; slack,
-  electrical and clocks failed (runs/top_closure.rst).
+- top-f9r (commit 9aba90d, whose stage inputs are those of 986b5c4, on
+  tile-f10's views, 12 threads): top-f9's global route, routed to 0
+  violations in 44 passes (3 h 38 min), then finished and signed off with
+  `signoff run signoff/jtok.toml -j 8 --record`: SIGNOFF OPEN, 26 checks
+  passed (DRC, LVS, IR, macros, levels and goals among them). Open: setup
+  -77.9 ps (595 endpoints), hold -12.6 ps at the fast corner (57
+  endpoints), 138 slew misses at the slow corner and clock slew 91.5 ps at
+  24 pins. The own checks passed except flat timing (runs/top_closure.rst).
+- top-t10 (a trial to global route at 3 threads): the feed stage without
+  its fence region and one site of cell padding took the densest spine
+  bin from 98% to 82 to 84% and the extra global-route iterations from 21
+  and 15 to 14 and 13. The change is not yet in a full top run.
 
 RTL freeze was declared at 5a70239. The RTL changed after it at 7707259 for
 the reasons recorded in doc/design_review.rst (Review of the changes after
@@ -66,23 +55,23 @@ for the top-f6 report (one register drove all 2,560 write-data inputs).
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Core clock, tile, sign-off (slow corner for setup, fast for hold) | no negative slack | setup +18.5 ps, hold +12.2 ps | tile-f10 |
-| Core clock, top, sign-off | no negative slack | setup -176.2 ps (BIST write data to the SRAMs, 1,143 endpoints), hold -56.7 ps (merge release registers, 350 endpoints); top-f8 not signed off (partial sign-off run: setup -106.9 ps, hold -11.7 ps); top-f9 second global route: setup -40.8 ps, hold -15.8 ps (fast) | top-f6; top-f8; top-f9 |
-| Core clock, flat across both levels (`make flat-timing`) | no negative slack | functional: setup -106.9 ps, hold -46.1 ps (slow) and -56.7 ps (fast); shift: hold -2.5 and -24.7 ps; the worst hold paths were stream ports timed from a tile register, which `flow/flat_timing.tcl` no longer does since 13b8e1c | top-f8, tile-f10 |
+| Core clock, top, sign-off | no negative slack | setup -77.9 ps (merge realigner to `u_merge.idle`, 595 endpoints, TNS -9.94 ns), hold -12.6 ps at the fast corner (tiles' `tape_claim_buf` into `u_tapeN.buf_free`, 57 endpoints) | top-f9r |
+| Core clock, flat across both levels (`make flat-timing`) | no negative slack | setup -77.9 ps, hold -32.3 ps (slow) and -65.5 ps (fast), in both modes; the worst hold paths run from the tiles' write queues to the tape SRAMs' write data, which the tile's views give 176 ps too late | top-f9r, tile-f10 |
 | Input accepted, full-rate workload | at least 31.7 bytes per cycle | 32.000 bytes per cycle (RTL with the feed stage) | bench `+test=workload` |
 | Latency, result at tile port to first word at `out_data` | at most 8 cycles | 7 cycles (merge unit bench) | `make latency` |
 | Short streams of L bytes | at least L/(ceil(L/32)+6) bytes per cycle | met for L = 64, 100, 160, 200 | bench `+test=rate` |
-| Block aspect, outline goals | at most 1.3; die at most 90,340 and 5,015 um2 | 1.197 (274.698 x 328.86 um, 90,337 um2); tile 5,014.3 um2 | top-f6, tile-f10 |
+| Block aspect, outline goals | at most 1.3; die at most 90,340 and 5,015 um2 | 1.197 (274.698 x 328.86 um, 90,337 um2); tile 5,014.3 um2 | top-f9r, tile-f10 |
 | Channels between tiles | at most 10 um | 8.1 um | top-f6 |
 | Tile utilization at start | 60% | 60% of the synthesized area; 73.6% of the core after routing | tile-f10 |
-| SLVT share of cells | at most 35% | 0% (`make vt-share`) | tile-f10, top-f6 |
-| Flops behind clock gates | at least 90% | tile 99.3%, top's own flops 91.1% (`make gating-final`) | tile-f10, top-f6 |
-| Static IR drop at 1.25 x full-load power | 2.1% top, 0.3% tile | top 1.39% VSS at the workload's power, 1.74% at 1.25 times (at `u_stage0.u_ram`); tile 0.206% VDD; block about 2.0% at 1.25 times (runs/jtok_ir_vss.png) | top-f6, tile-f10 |
-| Idle and quarter-load standard-cell power | at most 15% and 40% of full load | idle 12.0%, quarter 34.7% of 63.7 mW (`make power-ratios`); tile alone on tile-f10: idle 6.5%, quarter 30.2% of 5.016 mW | top-f4, tile-f6; tile-f10 |
-| Scan shift through every chain | every chain shifts | final netlists: tile 5 chains (tile-f10) and top 47 chains (top-f6) PASS | tile-f10, top-f6 |
-| Four-state reset check on netlists (`make fourstate-final`) | no control output unknown after reset | PASS on the final netlists of both levels | tile-f9, top-f6 |
-| Mutants caught (sign-off bars 85% and 70%) | pass | tile 90.0% and 95.0%; top 90.0% and 75.0% on the RTL with one write-data register per SRAM | tile-f10; `signoff run --only mutants` at fb0de94 |
+| SLVT share of cells | at most 35% | 0% at both levels (`make vt-share`) | tile-f10, top-f9r |
+| Flops behind clock gates | at least 90% | tile 99.3%, top's own flops 91.0% (`make gating-final`) | tile-f10, top-f9r |
+| Static IR drop at 1.25 x full-load power | 2.1% top, 0.3% tile | top 1.40% VSS at the workload's power, 1.75% at 1.25 times (at `u_stage0.u_ram`), VDD 1.28% and 1.60%; tile 0.206% VDD; block about 2.0% at 1.25 times (runs/jtok_ir_vss.png) | top-f9r, tile-f10 |
+| Idle and quarter-load standard-cell power | at most 15% and 40% of full load | idle 10.5%, quarter 33.4% of the block's 67.76 mW (`make power-ratios`); full load 123.97 mW with the SRAM estimate (doc/integration.rst) | top-f9r, tile-f10 |
+| Scan shift through every chain | every chain shifts | final netlists: tile 5 chains (tile-f10) and top 47 chains (top-f9r) PASS | tile-f10, top-f9r |
+| Four-state reset check on netlists (`make fourstate-final`) | no control output unknown after reset | PASS on the final netlists of both levels, 700 checks | tile-f10, top-f9r |
+| Mutants caught (sign-off bars 85% and 70%) | pass | tile 90.0% and 95.0%; top 90.0% and 75.0% | tile-f10; top-f9r |
 | RTL coverage (bars 90% of lines and branches) | pass | tile run 100% and 100%; PASS in CI | tile-f7, `make test` |
-| Sign-off at both levels | SIGNOFF PASS | tile: SIGNOFF PASS (27 passed, again on its merged GDS at d3e0c0b); top: slack, electrical and clocks fail on top-f6; top-f8 and top-f9 not signed off | tile-f10, top-f6 |
+| Sign-off at both levels | SIGNOFF PASS | tile: SIGNOFF PASS (27 passed, again on its merged GDS at d3e0c0b); top: SIGNOFF OPEN, 26 passed, slack, clocks and electrical open | tile-f10, top-f9r |
 
 Planned sizes. The plan estimated 24,000 cells for a tile and 16,000 for the
 top. The tile synthesizes to 19,351 cells and places 25,468 with its clock
@@ -98,29 +87,31 @@ generated cases, the full RTL, the self-checking testbench (twelve runs,
 with a faulty-SRAM BIST run), the four-state reset check on RTL, the merge
 latency bench, the constraints of both levels by mode, the tile's budgets
 from the top's measured paths, the integration notes (doc/integration.rst)
-with generated pin tables, the hand-off target and its check, and CI with
-coverage. CI passed on a clean clone of 13b8e1c (about 11 minutes).
+with generated pin tables, and CI with coverage. `make handoff` ran on
+top-f9r and tile-f10 and its check passed on all 24 views; the three power
+figures of each level and of the block, with their activity, and the IR
+map come from the same databases (doc/integration.rst). CI passed on a
+clean clone of 13b8e1c (about 11 minutes).
 
 Open, in the order they block sign-off:
 
-- Top sign-off on tile-f10's views: top-f9 (commit 986b5c4) shares the
-  clock delay that matches the tiles on one trunk, which took the second
-  global route from setup -83.4 ps (top-f8) to -40.8 ps, now at the tiles'
-  `tape_buf_free` and `tape_wr_ack` inputs, with hold -15.8 ps at the fast
-  corner inside the merge's resolve slots. Its
-  detailed routing converged slowly around one dense spot between
-  `u_tape2` and `u_tape3` and was stopped at 253 violations; the next run
-  starts from its global-route database (runs/top_closure.rst).
-- The ECO stage (`make flow-jtok-eco`, signed by signoff/jtok_eco.toml)
-  has not run on a top. Tried on the routed tile, its detailed routing
+- Top timing and slew on top-f9r: setup -77.9 ps and 138 slew misses,
+  most on drivers that the repair after global routing sized for
+  estimated wires, and hold -12.6 ps at the fast corner. The ECO stage
+  (`make flow-jtok-eco`, signed by signoff/jtok_eco.toml) is written for
+  this but has not run on a top; on the routed tile its detailed routing
   routed the whole block again, so a round on the top costs about one
-  detailed routing (runs/top_closure.rst).
-- Slew at the tiles' feed pins (top-f8: 41 pins up to 225.5 ps against
-  the tile's 60 ps) points back at the feed tree's buffer placement, which
-  detailed routing makes longer than global routing planned.
-- Flat timing on the new port reference, the top's power ratios, the
-  three power figures of the block, the IR map and `make handoff` need a
-  routed top on tile-f10; no release was made.
+  detailed routing (3 h 38 min in top-f9r).
+- Flat hold at the tape SRAMs' write data (-65.5 ps at the fast corner):
+  the tile's views hide it, so it needs a minimum output budget on the
+  tile's `tape_wr_*` outputs, a tile rebuild and a top rebuild.
+- Clock slew at 24 clock pins of the merge (91.5 ps against 60 ps).
+- The placement change of top-t10 (feed stage without a fence, cell
+  padding) is committed after top-f9r and has not been through a full top
+  run; the next top build starts from synthesis with it.
+- Release 1.0: no clean `make signoff` and no `signoff run --release` has
+  been run. The hand-off views, power figures and IR map in
+  doc/integration.rst come from top-f9r and tile-f10.
 - Congestion regions for the splitter, dealer and merge: none is in use;
   the port channels beside the tape SRAMs stay the top's tightest routing
   (top-t7).
