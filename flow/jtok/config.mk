@@ -82,6 +82,11 @@ export MACRO_ROWS_HALO_Y = 1.08
 # The top's 6,170 clk flops need six chains of at most 1,200, on scan bits
 # 0 to 3, 45 and 46. Its ring_clk flops form chain 4.
 export PLACE_DENSITY = 0.60
+
+# One site of padding each side at every legalization. Legalization packed
+# parts of the spine to over 90% of their area (top-f9), and detailed
+# routing stalled beside one of them.
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export PRE_RESIZE_TCL = $(JTOK_ROOT)/flow/jtok/pre_resize.tcl
 # Timing-driven global placement stopped the placer with a logger fault
 # inside its virtual repair (RSZ-2007 on a long-wire buffer, then exit 1)

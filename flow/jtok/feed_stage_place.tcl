@@ -3,8 +3,8 @@
 # because its one driver per bit pulls harder than its eight tile loads, and
 # with a region for the stage the placer's timing-driven buffering stopped
 # with RSZ-2008 (trialA). So the stage is moved here, after global
-# placement, into a region in the spine between tile rows 1 and 2, which
-# detailed placement then keeps. Repair and the tree follow from there.
+# placement, into the spine between tile rows 1 and 2. Repair and the tree
+# follow from there.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -108,13 +108,13 @@ if {[llength $buffers] > 0} {
 }
 utl::info FLW 933 "feed stage: [llength $buffers] placement buffers removed from its nets"
 
-set region [odb::dbRegion_create $block feed_stage]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {round($spine_x0 * $dbu)}] [expr {round($feed_y0 * $dbu)}] \
-  [expr {round($spine_x1 * $dbu)}] [expr {round($feed_y1 * $dbu)}]
-set group [odb::dbGroup_create $region feed_stage]
+# A group without a region. As a fence region the stage pushed the cells
+# that global placement had put there to the region's edges, which
+# legalization packed to 98% (top-f9, beside the spot where detailed
+# routing stalled).
+set group [odb::dbGroup_create $block feed_stage]
 
-# spread over the region in rows, so that legalisation moves them little
+# spread over the spine in rows, so that legalisation moves them little
 set columns 24
 set step_x [expr {($spine_x1 - $spine_x0 - 1.0) / $columns}]
 set rows [expr {([llength $stage] + $columns - 1) / $columns}]
