@@ -950,5 +950,5 @@ The trial's global placement differs from top-f9's at 3 threads instead of
 12, so part of the setup and hold changes comes from that and not from the
 change. Its worst setup paths end at the splitter's 32-bit beat counter, as
 top-f9's did after the tree (-23.4 ps), and the tile inputs are no longer
-among the five worst. The trial was not routed in detail. Both changes go
-into the next top run.
+among the five worst. The trial was not routed in detail. Both changes
+are in commit a3a9d0b, for the next top run.

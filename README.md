@@ -107,8 +107,8 @@ Open, in the order they block sign-off:
   tile's `tape_wr_*` outputs, a tile rebuild and a top rebuild.
 - Clock slew at 24 clock pins of the merge (91.5 ps against 60 ps).
 - The placement change of top-t10 (feed stage without a fence, cell
-  padding) is committed after top-f9r and has not been through a full top
-  run; the next top build starts from synthesis with it.
+  padding, commit a3a9d0b) came after top-f9r and has not been through a
+  full top run; the next top build starts from synthesis with it.
 - Release 1.0: no clean `make signoff` and no `signoff run --release` has
   been run. The hand-off views, power figures and IR map in
   doc/integration.rst come from top-f9r and tile-f10.
