@@ -91,7 +91,7 @@ with generated pin tables, and CI with coverage. `make handoff` ran on
 top-f9r and tile-f10 and its check passed on all 24 views; the three power
 figures of each level and of the block, with their activity, and the IR
 map come from the same databases (doc/integration.rst). CI passed on a
-clean clone of 13b8e1c (about 11 minutes).
+clean clone of c7d9309 (about 13 minutes).
 
 Open, in the order they block sign-off:
 
