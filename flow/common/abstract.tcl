@@ -70,6 +70,76 @@ if {![info exists ::clock_tree_built]} {
   close $lib_file
 }
 
+# earliest clock-to-output in the fast view
+# write_timing_model gives each output one arc, from its latest path, and
+# the top reads hold from the fast view. An output behind a multiplexer,
+# such as the write queue's tape_wr_data, then reads up to 180 ps later
+# than it can change, and hold misses at the tape SRAMs stay hidden. Each
+# arc of the fast view is therefore moved back by the spread between the
+# latest and the earliest path to its output, measured without derates as
+# the model is written. Setup at the fast corner reads optimistic by the
+# same amount on these outputs.
+if {$view_corner eq "fast"} {
+  unset_timing_derate
+  set spread [dict create]
+  foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    if {[get_ports -quiet $clock_name] eq ""} {
+      utl::error FLW 923 "clock $clock_name has no port of its name"
+    }
+    foreach port [get_ports -filter "direction == output" *] {
+      foreach edge {rise fall} {
+        # a path end lasts only until the next search
+        set arrival {}
+        foreach side {max min} {
+          set path [find_timing_paths -from $clock -${edge}_to $port -path_delay $side]
+          if {$path ne ""} {
+            lappend arrival [sta::time_sta_ui [$path data_arrival_time]]
+          }
+        }
+        if {[llength $arrival] != 2} {
+          continue
+        }
+        set delta [expr {[lindex $arrival 0] - [lindex $arrival 1]}]
+        dict set spread "[get_full_name $port] $clock_name $edge" $delta
+      }
+    }
+  }
+
+  set lib_file [open $view_lib r]
+  set lines [split [read $lib_file] "\n"]
+  close $lib_file
+  set lib_file [open $view_lib w]
+  set pin ""
+  set related ""
+  set table ""
+  set moved 0
+  set largest 0
+  foreach line $lines {
+    if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> name]} {
+      set pin $name
+      set related ""
+    } elseif {[regexp {related_pin : "([^"]+)"} $line -> name]} {
+      set related $name
+    } elseif {[regexp {^\s*cell_(rise|fall)\(} $line -> edge]} {
+      set table "$pin $related $edge"
+    } elseif {$table ne "" && [regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head numbers tail]} {
+      if {[dict exists $spread $table]} {
+        set delta [dict get $spread $table]
+        set line $head[join [lmap value [split $numbers ,] {format %.5f [expr {[string trim $value] - $delta}]}] ,]$tail
+        incr moved
+        if {$delta > $largest} {
+          set largest $delta
+        }
+      }
+      set table ""
+    }
+    puts $lib_file $line
+  }
+  close $lib_file
+  utl::info FLW 924 "fast view: $moved clock-to-output tables moved back, by up to [format %.1f $largest] ps"
+}
+
 # pins that the top drives get the slew at which the tile was timed
 if {[info exists ::jtok_tile_input_slew]} {
   set limited {}
