@@ -13,6 +13,7 @@
 estimate_parasitics -global_routing
 set jtok_clock_parasitics -global_routing
 source $::env(JTOK_ROOT)/flow/jtok/clock_fix.tcl
+source $::env(JTOK_ROOT)/flow/jtok/grt_leaf_reach.tcl
 
 # The feed tree's branches (flow/jtok/feed_tree.tcl) are opened to repair
 # again, so that a branch whose routed wire still misses the tile's slew
