@@ -13,3 +13,9 @@ foreach corner {slow fast} {
   report_clock_skew -setup -scenes $corner -digits 1
   report_clock_skew -hold -scenes $corner -digits 1
 }
+
+# electrical limits on the second route's parasitics
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+utl::info FLW 925 "second route: $slew_misses slew and $cap_misses capacitance misses"
+report_check_types -max_slew -max_capacitance -violators -scenes slow -max_count 20
