@@ -56,15 +56,23 @@ set_input_delay {*}$core -min 30 [get_ports tape_wr_ack]
 
 # Results and credits have no spine register: they run to the merge's slot
 # registers and the dealer's credit counters in the south band.
+# The top clocks the registers and SRAMs that take these outputs later than
+# the tile's own, so each output must hold for a while after the tile's
+# reference register. The minimum budgets are the latest time after the
+# tile's clock pin at which each output may change in flat timing of
+# top-f9r with tile-f10 at the fast corner, less the reference register's
+# 233 ps there, plus about 15 ps. The tile then carries this delay itself,
+# instead of the top's hold buffers in the 6 um channels between the tiles
+# and the tape SRAMs, where they crowded the routes of top-f11.
 set_output_delay {*}$core -max 450 [get_ports res_*]
-set_output_delay {*}$core -min 0 [get_ports res_*]
+set_output_delay {*}$core -min -220 [get_ports res_*]
 set_output_delay {*}$core -max 600 [get_ports feed_credit]
-set_output_delay {*}$core -min 0 [get_ports feed_credit]
+set_output_delay {*}$core -min -140 [get_ports feed_credit]
 set_output_delay {*}$core -max 400 [get_ports tape_claim*]
-set_output_delay {*}$core -min 0 [get_ports tape_claim*]
+set_output_delay {*}$core -min -220 [get_ports tape_claim*]
 set tape_outputs [get_ports -filter "direction == output" tape_wr_*]
 set_output_delay {*}$core -max 450 $tape_outputs
-set_output_delay {*}$core -min 0 $tape_outputs
+set_output_delay {*}$core -min -150 $tape_outputs
 
 # scan chains 0 to 3 run on clk
 set_input_delay {*}$core -max 300 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]

@@ -90,13 +90,13 @@ input_ns = [0.03, 0.57]
 [[timing.port]]
 name = "tape_wr_*"
 modes = ["func"]
-output_ns = [0.0, 0.45]
+output_ns = [-0.15, 0.45]
 
 [[timing.port]]
 name = "feed_*"
 modes = ["func"]
 input_ns = [0.03, 0.45]
-output_ns = [0.0, 0.6]
+output_ns = [-0.14, 0.6]
 
 [[timing.port]]
 name = "rst"
@@ -111,12 +111,12 @@ input_ns = [0.02, 0.35]
 [[timing.port]]
 name = "res_*"
 modes = ["func"]
-output_ns = [0.0, 0.45]
+output_ns = [-0.22, 0.45]
 
 [[timing.port]]
 name = "tape_claim*"
 modes = ["func"]
-output_ns = [0.0, 0.4]
+output_ns = [-0.22, 0.4]
 
 [[timing.port]]
 name = "ring_*"

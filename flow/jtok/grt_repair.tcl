@@ -27,12 +27,8 @@ foreach net [[ord::get_db_block] getNets] {
 }
 utl::info FLW 946 "feed tree: $feed_branches branches opened to repair"
 
-# Margins for the routed wires: top-f9r lost 37 ps of setup from the second
-# global route to sign-off, and 138 slew misses appeared there, the worst on
-# the merge's tape read multiplexers (AO22x1) whose 75 um nets the second
-# route took round congestion (573 ps at SS against 320).
-repair_design -slew_margin 20 -cap_margin 20 -verbose
-repair_timing -setup -setup_margin 15 -repair_tns 100 -max_iterations 3000 -verbose
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 3000 -verbose
 # At most 3% of the instances as hold buffers: after the tree's repair the
 # misses here are the few hundred endpoints whose clocks the routed wires
 # moved. Should the limit stop it (RSZ-0060), the flow goes on with what it
