@@ -182,41 +182,51 @@ and every port has 5,000 ps of input or output delay on its own clock.
 
    * - Ports
      - Clock
-     - Input delay (ps)
-     - Output delay (ps)
-   * - ``feed_*``, ``rst``
+     - Input delay, max and min (ps)
+     - Output delay, max and min (ps)
+   * - ``feed_*`` inputs
      - ``clk``
-     - 600
+     - 450, 30
+     -
+   * - ``rst``
+     - ``clk``
+     - 630, 50
      -
    * - ``tape_buf_free``
      - ``clk``
-     - 300
+     - 350, 20
      -
    * - ``tape_wr_ack``
      - ``clk``
-     - 520
+     - 570, 30
      -
-   * - ``res_*``, ``feed_credit``, ``tape_claim``, ``tape_claim_buf``
+   * - ``res_*``, ``tape_claim``, ``tape_claim_buf``
      - ``clk``
      -
-     - 400
+     - 450 and 400, -220
+   * - ``feed_credit``
+     - ``clk``
+     -
+     - 600, -140
    * - ``tape_wr_valid``, ``tape_wr_addr``, ``tape_wr_data``
      - ``clk``
      -
-     - 450
+     - 450, -150
    * - ``scan_in[3:0]``, ``scan_out[3:0]``
      - ``clk``
-     - 300
-     - 400
+     - 300, 0
+     - 400, 0
    * - ``ring_*``, ``scan_in[4]``, ``scan_out[4]``
      - ``ring_clk``
-     - 10,000
-     - 10,000
+     - 10,000, 0
+     - 10,000, 0
 
 The tile's shift mode is the same as the top's. The tile budgets are derived
-in the specification, Tile port budgets. The 600 ps for ``feed_*`` was
-measured on a top without the feed register stage and will be set again
-from the first top built with it.
+in the specification, Tile port budgets. A negative minimum output delay
+means that the output must not change until that long after the tile's
+reference register is clocked: the top clocks the registers and SRAMs that
+take these outputs later than the tile's own, and the tile carries the
+delay itself (from commit 82e39e7; tile-f10 and release 1.0 have 0).
 
 Timing exceptions
 -----------------
@@ -589,11 +599,13 @@ Known limits
 - Flat timing across both levels (``make flat-timing``) fails on top-f9r:
   setup -77.9 ps, hold -32.3 ps at the slow and -65.5 ps at the fast
   corner. The worst hold paths run from the tiles' write-queue registers
-  to the tape SRAMs' write data. The tile's Liberty views give these
-  outputs a single clock-to-output arc 176 ps above the shortest path at
-  the fast corner, so a top timed on the views alone does not see them.
-  Time the block flat, or with the tile's netlist and SPEF, for hold on
-  ``tape_wr_*``.
+  to the tape SRAMs' write data. In release 1.0 the tile's fast Liberty
+  view gives these outputs a single clock-to-output arc 176 ps above the
+  shortest path, because ``write_timing_model`` keeps only the latest
+  path, so a top timed on the views alone does not see them. Views
+  written since commit 1346f03 give each output of the fast view its
+  earliest path. With release 1.0, time the block flat, or with the
+  tile's netlist and SPEF, for hold on ``tape_wr_*``.
 - The top's gated clock branches spread by about 110 ps at the slow corner
   after the tree builder (register means of 907 to 1,014 ps behind the
   103 gates on ``clk`` that no other gate feeds, top-f7).

@@ -520,17 +520,26 @@ too short once the tree was built (Feed bus).
      - 514 to 526 (slow), from 63 (fast), top-f4
      - 570, 30
    * - ``res_*`` outputs
-     - up to 389 (slow), top-f4
-     - 450, 0
+     - up to 389 (slow), top-f4; must not change before 438.5 after the clock pin (fast), top-f9r flat
+     - 450, -220
    * - ``feed_credit`` output
-     - 499 to 560 (slow), top-f4
-     - 600, 0
+     - 499 to 560 (slow), top-f4; 357.1 (fast), top-f9r flat
+     - 600, -140
    * - ``tape_claim*`` outputs
-     - up to 353 (slow), top-f4
-     - 400, 0
+     - up to 353 (slow), top-f4; 435.7 (fast), top-f9r flat
+     - 400, -220
    * - ``tape_wr_*`` outputs
-     - up to 400 (slow), top-f4
-     - 450, 0
+     - up to 400 (slow), top-f4; 368.4 (fast), top-f9r flat
+     - 450, -150
+
+The minimum output budgets come from flat timing of top-f9r with tile-f10
+at the fast corner: the latest time after the tile's clock pin at which an
+output may change without hold buffers at the top, less the 233 ps at
+which the tile's reference register is clocked, plus about 15 ps. The top
+clocks the merge's slot registers, the tape wrappers' flags and the tape
+SRAMs later than the tile's registers, and its hold buffers for these
+outputs crowded the channels between the tiles and the tape SRAMs
+(top-f11), so the tile carries the delay itself.
 
 ``res_*`` and ``feed_credit`` have no spine register. They run to the merge's
 slot registers and the dealer's credit counters in the south band, so their

@@ -351,6 +351,26 @@ macros left out.
      - n/a
      - n/a
      - :doc:`top_closure`
+   * - top-f11
+     - top
+     - global route (stopped)
+     - -270.6 (second global route)
+     - -2.30 (second global route)
+     - -36.0 (fast, second global route)
+     - 0 (after 15 and 28 extra iterations)
+     - n/a
+     - n/a
+     - :doc:`top_closure`
+   * - release 1.0
+     - both
+     - sign-off and ``--release`` (tile PASS, top FAIL)
+     - -77.9 (top)
+     - -9.94 (top)
+     - -12.6 (top, fast)
+     - 0
+     - 0
+     - 7,561 (top, routed)
+     - :doc:`release`
    * - bench-w1
      - top
      - RTL bench

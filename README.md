@@ -21,28 +21,43 @@ resets), [doc/units.rst](doc/units.rst) (internal interfaces),
 
 ## Status
 
-The design is **not signed off**. The tile is: tile-f10 gives SIGNOFF PASS.
-The top gives SIGNOFF OPEN on it, with slack, clocks and electrical open.
-Figures come from the runs named in the last column; runs/runs.rst gives
-each run's commit. The last run of each level:
+The design is **not signed off**. Release 1.0 is commit cfb5a95: from a
+clean clone at that commit, `make signoff` gave SIGNOFF PASS for the tile
+and SIGNOFF OPEN for the top (slack, clocks and electrical open, flat
+timing failing), and `signoff run --release` gave PASS for the tile and
+FAIL for the top on the same three items (runs/release.rst). The figures
+in the table below are those of that run, which equal the ones first
+recorded for its databases. Runs/runs.rst gives each run's commit.
 
-- tile-f10 (commit fb0de94, RTL of 566f2d4 for the tile): SIGNOFF PASS, 27
-  checks passed, recorded at commit 8cfd134, and again on the tile's
-  merged GDS at commit d3e0c0b with the same figures. Setup +18.5 ps, hold
-  +12.2 ps, port skew 26.3 ps, IR 0.206% (runs/tile_full.rst,
-  runs/top_closure.rst).
+- tile-f10 (commit fb0de94, RTL of 566f2d4 for the tile): SIGNOFF PASS, 28
+  checks passed in release 1.0. Setup +18.5 ps, hold +12.2 ps, port skew
+  26.3 ps, IR 0.206% (runs/tile_full.rst, runs/top_closure.rst).
 - top-f9r (commit 9aba90d, whose stage inputs are those of 986b5c4, on
   tile-f10's views, 12 threads): top-f9's global route, routed to 0
-  violations in 44 passes (3 h 38 min), then finished and signed off with
-  `signoff run signoff/jtok.toml -j 8 --record`: SIGNOFF OPEN, 26 checks
-  passed (DRC, LVS, IR, macros, levels and goals among them). Open: setup
-  -77.9 ps (595 endpoints), hold -12.6 ps at the fast corner (57
+  violations in 44 passes (3 h 38 min). SIGNOFF OPEN, 27 checks passed in
+  release 1.0 (DRC, LVS, IR, macros, levels and goals among them). Open:
+  setup -77.9 ps (595 endpoints), hold -12.6 ps at the fast corner (57
   endpoints), 138 slew misses at the slow corner and clock slew 91.5 ps at
-  24 pins. The own checks passed except flat timing (runs/top_closure.rst).
-- top-t10 (a trial to global route at 3 threads): the feed stage without
-  its fence region and one site of cell padding took the densest spine
-  bin from 98% to 82 to 84% and the extra global-route iterations from 21
-  and 15 to 14 and 13. The change is not yet in a full top run.
+  24 pins. The own checks passed except flat timing.
+
+After the release (runs/top_closure.rst, last four sections):
+
+- The tile's fast Liberty view gave each output the clock-to-output of its
+  latest path, which hid hold misses of up to 65.5 ps at the tape SRAMs.
+  Since 1346f03 it carries each output's earliest path.
+- Clock slew: the one leaf behind the 91.5 ps miss gets a buffer at its
+  registers (cf76bda, seen working in top-f11's global route).
+- top-f11 (the top on the corrected views, stopped after global routing):
+  the hold buffers that the corrected view asks for crowded the 6 um
+  channels between the east tiles and the tape SRAMs, and the second
+  global route read setup -270.6 ps with 171 slew misses. The tile's
+  minimum output budgets were therefore derived from flat timing (82e39e7)
+  so that the tile carries that delay itself; tile-f11 is being built on
+  them.
+- The ECO stage ran its repairs on top-f9r (setup -68.5 to -9.4 ps, hold
+  -12.6 to +8.1 ps, 223 slew misses to 0) but its detailed routing needs
+  the whole machine (27.5 GB at 30% of its first pass) and was stopped by
+  the kernel's out-of-memory killer beside the release run.
 
 RTL freeze was declared at 5a70239. The RTL changed after it at 7707259 for
 the reasons recorded in doc/design_review.rst (Review of the changes after
@@ -71,7 +86,7 @@ for the top-f6 report (one register drove all 2,560 write-data inputs).
 | Four-state reset check on netlists (`make fourstate-final`) | no control output unknown after reset | PASS on the final netlists of both levels, 700 checks | tile-f10, top-f9r |
 | Mutants caught (sign-off bars 85% and 70%) | pass | tile 90.0% and 95.0%; top 90.0% and 75.0% | tile-f10; top-f9r |
 | RTL coverage (bars 90% of lines and branches) | pass | tile run 100% and 100%; PASS in CI | tile-f7, `make test` |
-| Sign-off at both levels | SIGNOFF PASS | tile: SIGNOFF PASS (27 passed, again on its merged GDS at d3e0c0b); top: SIGNOFF OPEN, 26 passed, slack, clocks and electrical open | tile-f10, top-f9r |
+| Sign-off at both levels | SIGNOFF PASS | tile: SIGNOFF PASS, 28 passed, and PASS with `--release`; top: SIGNOFF OPEN, 27 passed, slack, clocks and electrical open, and FAIL with `--release` | release 1.0 (tile-f10, top-f9r) |
 
 Planned sizes. The plan estimated 24,000 cells for a tile and 16,000 for the
 top. The tile synthesizes to 19,351 cells and places 25,468 with its clock
@@ -85,36 +100,32 @@ is larger than planned. Nothing was padded or cut to reach either figure.
 Closed: the specification and three review tables, the reference model and
 generated cases, the full RTL, the self-checking testbench (twelve runs,
 with a faulty-SRAM BIST run), the four-state reset check on RTL, the merge
-latency bench, the constraints of both levels by mode, the tile's budgets
-from the top's measured paths, the integration notes (doc/integration.rst)
-with generated pin tables, and CI with coverage. `make handoff` ran on
-top-f9r and tile-f10 and its check passed on all 24 views; the three power
-figures of each level and of the block, with their activity, and the IR
-map come from the same databases (doc/integration.rst). CI passed on a
-clean clone of c7d9309 (about 13 minutes).
+latency bench, the constraints of both levels by mode, the integration
+notes (doc/integration.rst) with generated pin tables, and CI with
+coverage. Release 1.0 (cfb5a95) is recorded in runs/release.rst: its
+`make signoff` ran `make handoff`, whose check passed on all 24 views, and
+the three power figures of each level and of the block, with their
+activity, and the IR map come from the same databases
+(doc/integration.rst). CI passed on a clean clone of c7d9309 (about 13
+minutes).
 
 Open, in the order they block sign-off:
 
 - Top timing and slew on top-f9r: setup -77.9 ps and 138 slew misses,
-  most on drivers that the repair after global routing sized for
-  estimated wires, and hold -12.6 ps at the fast corner. The ECO stage
-  (`make flow-jtok-eco`, signed by signoff/jtok_eco.toml) is written for
-  this but has not run on a top; on the routed tile its detailed routing
-  routed the whole block again, so a round on the top costs about one
-  detailed routing (3 h 38 min in top-f9r).
-- Flat hold at the tape SRAMs' write data (-65.5 ps at the fast corner):
-  the tile's views hide it, so it needs a minimum output budget on the
-  tile's `tape_wr_*` outputs, a tile rebuild and a top rebuild.
-- Clock slew at 24 clock pins of the merge (91.5 ps against 60 ps).
-- The placement change of top-t10 (feed stage without a fence, cell
-  padding, commit a3a9d0b) came after top-f9r and has not been through a
-  full top run; the next top build starts from synthesis with it.
-- Release 1.0: no clean `make signoff` and no `signoff run --release` has
-  been run. The hand-off views, power figures and IR map in
-  doc/integration.rst come from top-f9r and tile-f10.
-- Congestion regions for the splitter, dealer and merge: none is in use;
-  the port channels beside the tape SRAMs stay the top's tightest routing
-  (top-t7).
+  most on the merge's tape read multiplexers, whose nets the second global
+  route took round congestion, and hold -12.6 ps at the fast corner. The
+  ECO stage (`make flow-jtok-eco`, signed by signoff/jtok_eco.toml) fixes
+  them in its repairs, but its detailed routing routes the whole top again
+  and needs the machine to itself.
+- Flat hold at the tape SRAMs and the merge's slot registers (-65.5 ps at
+  the fast corner on top-f9r): the tile's minimum output budgets of
+  82e39e7 move the needed delay into the tile; tile-f11 and the top after
+  it are not yet signed off.
+- Clock slew at 24 clock pins of the merge (91.5 ps against 60 ps): fixed
+  in the flow by cf76bda, not yet in a routed top.
+- Congestion in the 6 um channels between the east tiles and the tape
+  SRAMs, which every tile signal crosses (top-f11). No region or guide for
+  the splitter, dealer and merge is in use.
 
 ## Tools
 
