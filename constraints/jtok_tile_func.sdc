@@ -63,12 +63,18 @@ set_input_delay {*}$core -min 30 [get_ports tape_wr_ack]
 # top-f9r with tile-f10 at the fast corner, less the reference register's
 # 233 ps there, plus about 15 ps. The tile then carries this delay itself,
 # instead of the top's hold buffers in the 6 um channels between the tiles
-# and the tape SRAMs, where they crowded the routes of top-f11.
-set_output_delay {*}$core -max 450 [get_ports res_*]
+# and the tape SRAMs, where they crowded the routes of top-f11. Without
+# those buffers the top needs less of the cycle after res_* and
+# tape_claim*: in the same flat timing at the slow corner they may arrive
+# up to 1,139 ps (res_*) and 1,343 ps (tape_claim*) after the tile's clock
+# pin, against about 410 ps for the reference register there, which
+# leaves output delays of 240 ps and 100 ps. The maximum budgets of 300 ps
+# keep margin for another top and give the tile room for the delay.
+set_output_delay {*}$core -max 300 [get_ports res_*]
 set_output_delay {*}$core -min -220 [get_ports res_*]
 set_output_delay {*}$core -max 600 [get_ports feed_credit]
 set_output_delay {*}$core -min -140 [get_ports feed_credit]
-set_output_delay {*}$core -max 400 [get_ports tape_claim*]
+set_output_delay {*}$core -max 300 [get_ports tape_claim*]
 set_output_delay {*}$core -min -220 [get_ports tape_claim*]
 set tape_outputs [get_ports -filter "direction == output" tape_wr_*]
 set_output_delay {*}$core -max 450 $tape_outputs

@@ -111,12 +111,12 @@ input_ns = [0.02, 0.35]
 [[timing.port]]
 name = "res_*"
 modes = ["func"]
-output_ns = [-0.22, 0.45]
+output_ns = [-0.22, 0.3]
 
 [[timing.port]]
 name = "tape_claim*"
 modes = ["func"]
-output_ns = [-0.22, 0.4]
+output_ns = [-0.22, 0.3]
 
 [[timing.port]]
 name = "ring_*"

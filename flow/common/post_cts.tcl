@@ -21,8 +21,18 @@ if {[info exists ::env(JTOK_CLOCK_LEAF_SPAN)]} {
 # With the tree's skew on this tile, hold repair can stop at the resizer's
 # buffer limit (RSZ-0060). The flow then goes on with the buffers inserted
 # so far, and the misses that remain are read at sign-off.
-if {[catch {repair_timing_helper} message]} {
-  puts "post_cts: repair_timing stopped: $message"
+# Hold repair may also use the kit's delay cells (HB1xp67 to HB4xp67),
+# which the platform's *xp* pattern bars: with BUFx2 alone the tile's
+# minimum output budgets took the repair to its limit of 3,964 buffers at
+# -59 ps (tile-f11). Setup is repaired first without them.
+if {[catch {repair_timing_helper -setup} message]} {
+  puts "post_cts: setup repair stopped: $message"
 }
+set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+unset_dont_use $hold_cells
+if {[catch {repair_timing_helper -hold} message]} {
+  puts "post_cts: hold repair stopped: $message"
+}
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
