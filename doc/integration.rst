@@ -203,7 +203,7 @@ and every port has 5,000 ps of input or output delay on its own clock.
    * - ``res_*``, ``tape_claim``, ``tape_claim_buf``
      - ``clk``
      -
-     - 450 and 400, -220
+     - 300, -220
    * - ``feed_credit``
      - ``clk``
      -

@@ -520,14 +520,14 @@ too short once the tree was built (Feed bus).
      - 514 to 526 (slow), from 63 (fast), top-f4
      - 570, 30
    * - ``res_*`` outputs
-     - up to 389 (slow), top-f4; must not change before 438.5 after the clock pin (fast), top-f9r flat
-     - 450, -220
+     - up to 389 (slow), top-f4; must not change before 438.5 after the clock pin (fast), top-f9r flat; may arrive 1,139 after the clock pin (slow) without the top's hold buffers
+     - 300, -220
    * - ``feed_credit`` output
      - 499 to 560 (slow), top-f4; 357.1 (fast), top-f9r flat
      - 600, -140
    * - ``tape_claim*`` outputs
-     - up to 353 (slow), top-f4; 435.7 (fast), top-f9r flat
-     - 400, -220
+     - up to 353 (slow), top-f4; 435.7 (fast), top-f9r flat; 1,343 (slow) without the top's hold buffers
+     - 300, -220
    * - ``tape_wr_*`` outputs
      - up to 400 (slow), top-f4; 368.4 (fast), top-f9r flat
      - 450, -150
@@ -535,7 +535,10 @@ too short once the tree was built (Feed bus).
 The minimum output budgets come from flat timing of top-f9r with tile-f10
 at the fast corner: the latest time after the tile's clock pin at which an
 output may change without hold buffers at the top, less the 233 ps at
-which the tile's reference register is clocked, plus about 15 ps. The top
+which the tile's reference register is clocked, plus about 15 ps. The
+maximum budgets of ``res_*`` and ``tape_claim*`` come from the same flat
+timing at the slow corner with the top's hold buffers taken out, less the
+reference register's 410 ps there, with 60 ps or more of margin. The top
 clocks the merge's slot registers, the tape wrappers' flags and the tape
 SRAMs later than the tile's registers, and its hold buffers for these
 outputs crowded the channels between the tiles and the tape SRAMs
