@@ -361,6 +361,26 @@ macros left out.
      - n/a
      - n/a
      - :doc:`top_closure`
+   * - tile-f11
+     - tile
+     - sign-off (FAIL: output hold)
+     - +6.7
+     - 0
+     - -31.3 (fast, outputs)
+     - 0
+     - 0
+     - 3,573 (routed)
+     - :doc:`tile_full`
+   * - top-t12
+     - top
+     - global route (trial, 8 threads)
+     - -48.4 (second global route)
+     - -0.58 (second global route)
+     - -15.7 (fast, second global route)
+     - 0 (after 12 and 11 extra iterations)
+     - n/a
+     - n/a
+     - :doc:`top_closure`
    * - release 1.0
      - both
      - sign-off and ``--release`` (tile PASS, top FAIL)

@@ -427,3 +427,61 @@ The routed tile is runs/jtok_tile_route.png (tile-f10, the final report's
 picture scaled by ``flow/picture.py``).
 
 .. image:: jtok_tile_route.png
+
+tile-f11: minimum output budgets, not signed off
+------------------------------------------------
+
+tile-f11 is commit 2202317, built from synthesis at 6 threads in a build
+folder of its own: tile-f10's RTL and floorplan with the minimum output
+budgets of 82e39e7 (-220 ps on ``res_*`` and ``tape_claim*``, -150 ps on
+``tape_wr_*``, -140 ps on ``feed_credit``), the maximum budgets of
+``res_*`` and ``tape_claim*`` at 300 ps, and hold repair after the tree with
+the kit's delay cells allowed (runs/top_closure.rst, top-f11, gives the
+derivation). A first build on 82e39e7 alone was stopped in detailed
+routing: its hold repair after the tree stopped at the resizer's limit of
+3,964 buffers at -59 ps on ``tape_wr_data``, and after global routing at
+-44 ps on ``res_delta1[0]``, where the 450 ps maximum left no room.
+
+tile-f11 took 3 h 3 min to GDS (03:18 to 04:21), 42 minutes of it in
+detailed routing, which ended clean after four passes. Hold repair after
+the tree ended at -44.6 ps (``tape_wr_addr[5]``, area +15.4%) and after
+global routing at -21.3 ps (``tape_wr_data[214]``). ``signoff run
+signoff/jtok_tile.toml -j 4`` (not recorded):
+
+.. code-block:: none
+
+   FAIL  slack        29 of 30 items passed
+           fail output_hold/func/FF: -0.031341 ns (at least 0), feed_credit$_SDFF_PP0_/QN to feed_credit; 143 of 242 endpoints miss, by 1.446 ns in all
+   FAIL  record       14 of 18 items passed       (figures differ from tile-f10's in runs/signoff.csv)
+   SIGNOFF FAIL jtok_tile (not signed off): 26 passed; failed: slack, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - tile-f10
+     - tile-f11
+   * - Setup slack, slow corner (ps)
+     - +18.5
+     - +6.7
+   * - Hold slack, fast corner (ps)
+     - +12.2
+     - -31.3 at ``feed_credit``, about -21 at ``tape_wr_data``; +19.6 inside the tile
+   * - Cell area (um2), utilization after routing
+     - 3,430.6, 73.6%
+     - 3,572.7, 77%
+   * - Wire (um)
+     - 116,224
+     - 121,810
+   * - Power at the workload (mW)
+     - 5.02
+     - 4.91
+
+The outputs now change 100 to 200 ps later at the fast corner (the fast
+view of its global-route database gives ``res_delta1[4]`` 542.8 ps from the
+clock pin against 343.6 ps, ``tape_wr_data[90]`` 444.2 against 332.4 ps),
+which is later than the top needs, but the repair left the last 20 to 31 ps
+of the minimum budgets. ``feed_credit`` keeps its 600 ps maximum, so its
+window between -140 and 600 ps is the narrowest; it needed only 11.6 ps at
+the top. The budgets are to be set per output from these figures again, and
+tile-f10 stays the tile of record.

@@ -51,9 +51,16 @@ After the release (runs/top_closure.rst, last four sections):
   the hold buffers that the corrected view asks for crowded the 6 um
   channels between the east tiles and the tape SRAMs, and the second
   global route read setup -270.6 ps with 171 slew misses. The tile's
-  minimum output budgets were therefore derived from flat timing (82e39e7)
-  so that the tile carries that delay itself; tile-f11 is being built on
-  them.
+  minimum output budgets were therefore derived from flat timing (82e39e7,
+  2202317) so that the tile carries that delay itself.
+- tile-f11 (commit 2202317, those budgets): SIGNOFF FAIL, 26 passed; its
+  outputs miss the new minimum budgets by up to 31.3 ps at the fast corner
+  (143 of 242 output endpoints), and its figures are not recorded. Both
+  stand in signoff/pending. tile-f10 stays the tile of record.
+- top-t12 (a trial to global route on tile-f11's views): no hold buffer
+  left in the channels, 12 and 11 extra global-route iterations, setup
+  -48.4 ps, hold -15.7 ps and 80 slew misses after the second route, the
+  best global route of any top so far (runs/top_closure.rst).
 - The ECO stage ran its repairs on top-f9r (setup -68.5 to -9.4 ps, hold
   -12.6 to +8.1 ps, 223 slew misses to 0) but its detailed routing needs
   the whole machine (27.5 GB at 30% of its first pass) and was stopped by
@@ -118,14 +125,18 @@ Open, in the order they block sign-off:
   them in its repairs, but its detailed routing routes the whole top again
   and needs the machine to itself.
 - Flat hold at the tape SRAMs and the merge's slot registers (-65.5 ps at
-  the fast corner on top-f9r): the tile's minimum output budgets of
-  82e39e7 move the needed delay into the tile; tile-f11 and the top after
-  it are not yet signed off.
+  the fast corner on top-f9r): the tile's minimum output budgets move the
+  needed delay into the tile, but tile-f11 misses them by up to 31.3 ps
+  (`feed_credit`, whose 600 ps maximum leaves the narrowest window, and
+  `tape_wr_data`), and no top has been routed on them yet.
 - Clock slew at 24 clock pins of the merge (91.5 ps against 60 ps): fixed
   in the flow by cf76bda, not yet in a routed top.
 - Congestion in the 6 um channels between the east tiles and the tape
-  SRAMs, which every tile signal crosses (top-f11). No region or guide for
-  the splitter, dealer and merge is in use.
+  SRAMs, which every tile signal crosses: cleared of hold buffers in
+  top-t12, not yet in a routed top. No region or guide for the splitter,
+  dealer and merge is in use.
+- Setup at the splitter's 32-bit beat counter (-48.4 ps in top-t12's
+  global route, also the worst in top-f9 and top-t10).
 
 ## Tools
 
