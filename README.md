@@ -40,7 +40,10 @@ recorded for its databases. Runs/runs.rst gives each run's commit.
   endpoints), 138 slew misses at the slow corner and clock slew 91.5 ps at
   24 pins. The own checks passed except flat timing.
 
-After the release (runs/top_closure.rst, last four sections):
+After the release (runs/top_closure.rst and runs/tile_full.rst, last
+sections). The committed inputs at the head of main give tile-f11 and a new
+top, so `make signoff` there rebuilds the tile and the top from synthesis;
+no top has been routed on them yet.
 
 - The tile's fast Liberty view gave each output the clock-to-output of its
   latest path, which hid hold misses of up to 65.5 ps at the tape SRAMs.
@@ -113,7 +116,7 @@ coverage. Release 1.0 (cfb5a95) is recorded in runs/release.rst: its
 `make signoff` ran `make handoff`, whose check passed on all 24 views, and
 the three power figures of each level and of the block, with their
 activity, and the IR map come from the same databases
-(doc/integration.rst). CI passed on a clean clone of c7d9309 (about 13
+(doc/integration.rst). CI passed on a clean clone of 5c22dd9 (about 13
 minutes).
 
 Open, in the order they block sign-off:
