@@ -68,16 +68,35 @@ set_input_delay {*}$core -min 30 [get_ports tape_wr_ack]
 # tape_claim*: in the same flat timing at the slow corner they may arrive
 # up to 1,139 ps (res_*) and 1,343 ps (tape_claim*) after the tile's clock
 # pin, against about 410 ps for the reference register there, which
-# leaves output delays of 240 ps and 100 ps. The maximum budgets of 300 ps
-# keep margin for another top and give the tile room for the delay.
-set_output_delay {*}$core -max 300 [get_ports res_*]
+# leaves output delays of 240 ps and 100 ps. The maximum budget of 260 ps
+# on res_* keeps 20 ps of margin over the first, and 300 ps on tape_claim*
+# keeps 200 ps over the second.
+#
+# Within each output's window the tile's hold delay must also meet setup:
+# a delay cell is about three times slower at the slow corner than at the
+# fast one. In tile-f11 the window closed on tape_wr_data (setup +6.7 ps at
+# SS, hold -21.4 ps at FF) and feed_credit (+115 ps, -31.3 ps). The top
+# needs less of the cycle after them than their first budgets gave: in
+# top-f9r's sign-off at the slow corner, with tile-f10's views, the paths
+# from tape_wr_data and tape_wr_addr to the tape SRAMs kept at least 256 ps
+# and 237 ps of slack where tile-f10 kept 25 ps and 42 ps, so the top's
+# share of those paths is at most 219 ps and 255 ps, and their maximum
+# budget is 300 ps. The dealer's credit counters kept at least 105 ps
+# there, so feed_credit's maximum is 550 ps. feed_credit's minimum of
+# -130 ps is the 132.4 ps after the reference register that flat timing
+# asked for with tile-f10, rounded, and any remainder at the top falls on
+# the dealer's eight credit counters, not in the channels. tape_wr_valid
+# keeps 450 ps.
+set_output_delay {*}$core -max 260 [get_ports res_*]
 set_output_delay {*}$core -min -220 [get_ports res_*]
-set_output_delay {*}$core -max 600 [get_ports feed_credit]
-set_output_delay {*}$core -min -140 [get_ports feed_credit]
+set_output_delay {*}$core -max 550 [get_ports feed_credit]
+set_output_delay {*}$core -min -130 [get_ports feed_credit]
 set_output_delay {*}$core -max 300 [get_ports tape_claim*]
 set_output_delay {*}$core -min -220 [get_ports tape_claim*]
 set tape_outputs [get_ports -filter "direction == output" tape_wr_*]
-set_output_delay {*}$core -max 450 $tape_outputs
+set tape_bus [get_ports -filter "direction == output" {tape_wr_data* tape_wr_addr*}]
+set_output_delay {*}$core -max 450 [get_ports tape_wr_valid]
+set_output_delay {*}$core -max 300 $tape_bus
 set_output_delay {*}$core -min -150 $tape_outputs
 
 # scan chains 0 to 3 run on clk

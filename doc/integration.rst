@@ -200,15 +200,23 @@ and every port has 5,000 ps of input or output delay on its own clock.
      - ``clk``
      - 570, 30
      -
-   * - ``res_*``, ``tape_claim``, ``tape_claim_buf``
+   * - ``res_*``
+     - ``clk``
+     -
+     - 260, -220
+   * - ``tape_claim``, ``tape_claim_buf``
      - ``clk``
      -
      - 300, -220
    * - ``feed_credit``
      - ``clk``
      -
-     - 600, -140
-   * - ``tape_wr_valid``, ``tape_wr_addr``, ``tape_wr_data``
+     - 550, -130
+   * - ``tape_wr_addr``, ``tape_wr_data``
+     - ``clk``
+     -
+     - 300, -150
+   * - ``tape_wr_valid``
      - ``clk``
      -
      - 450, -150
@@ -226,7 +234,10 @@ in the specification, Tile port budgets. A negative minimum output delay
 means that the output must not change until that long after the tile's
 reference register is clocked: the top clocks the registers and SRAMs that
 take these outputs later than the tile's own, and the tile carries the
-delay itself (from commit 82e39e7; tile-f10 and release 1.0 have 0).
+delay itself (from commit 82e39e7; tile-f10 and release 1.0 have 0). The
+maximum budgets of ``res_*``, ``feed_credit``, ``tape_wr_addr`` and
+``tape_wr_data`` were cut to what the top uses (specification, Tile port
+budgets), so that the tile's hold delay on them fits below its setup limit.
 
 Timing exceptions
 -----------------
@@ -517,7 +528,7 @@ them:
    * - ``jtok`` Liberty at the slow and fast corners, and every top timing figure through an SRAM
      - yes
      - no
-   * - Tile output budget of ``tape_wr_*`` (450 ps)
+   * - Tile output budgets of ``tape_wr_*`` (300 and 450 ps)
      - yes
      - no
    * - SRAM, ``jtok`` own total and block total columns of Power figures

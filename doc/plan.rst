@@ -521,15 +521,18 @@ too short once the tree was built (Feed bus).
      - 570, 30
    * - ``res_*`` outputs
      - up to 389 (slow), top-f4; must not change before 438.5 after the clock pin (fast), top-f9r flat; may arrive 1,139 after the clock pin (slow) without the top's hold buffers
-     - 300, -220
+     - 260, -220
    * - ``feed_credit`` output
-     - 499 to 560 (slow), top-f4; 357.1 (fast), top-f9r flat
-     - 600, -140
+     - 499 to 560 (slow), top-f4; 357.1 (fast), top-f9r flat; 105 ps or more of slack at the dealer's credit counters (slow), top-f9r
+     - 550, -130
    * - ``tape_claim*`` outputs
      - up to 353 (slow), top-f4; 435.7 (fast), top-f9r flat; 1,343 (slow) without the top's hold buffers
      - 300, -220
-   * - ``tape_wr_*`` outputs
-     - up to 400 (slow), top-f4; 368.4 (fast), top-f9r flat
+   * - ``tape_wr_data``, ``tape_wr_addr`` outputs
+     - up to 400 (slow), top-f4; 368.4 (fast), top-f9r flat; the top's share of the path to the SRAM at most 219 and 255 (slow), top-f9r
+     - 300, -150
+   * - ``tape_wr_valid`` output
+     - up to 400 (slow), top-f4
      - 450, -150
 
 The minimum output budgets come from flat timing of top-f9r with tile-f10
@@ -538,11 +541,21 @@ output may change without hold buffers at the top, less the 233 ps at
 which the tile's reference register is clocked, plus about 15 ps. The
 maximum budgets of ``res_*`` and ``tape_claim*`` come from the same flat
 timing at the slow corner with the top's hold buffers taken out, less the
-reference register's 410 ps there, with 60 ps or more of margin. The top
+reference register's 410 ps there, with 20 ps or more of margin. The top
 clocks the merge's slot registers, the tape wrappers' flags and the tape
 SRAMs later than the tile's registers, and its hold buffers for these
 outputs crowded the channels between the tiles and the tape SRAMs
 (top-f11), so the tile carries the delay itself.
+
+The tile's delay must fit between the two budgets at both corners, and a
+delay cell is about three times slower at the slow corner than at the fast
+one. With a maximum of 450 ps on ``tape_wr_*`` and 600 ps on
+``feed_credit``, tile-f11 kept 6.7 ps and 115 ps of setup where it missed
+hold by 21.4 ps and 31.3 ps. The maximum budgets of ``tape_wr_data``,
+``tape_wr_addr`` and ``feed_credit`` were therefore cut to what the top
+uses: in top-f9r's sign-off the paths from these tile pins kept 256 ps,
+237 ps and at least 105 ps of slack at the slow corner, where tile-f10 had
+kept 25 ps, 42 ps and 103 ps of its own.
 
 ``res_*`` and ``feed_credit`` have no spine register. They run to the merge's
 slot registers and the dealer's credit counters in the south band, so their

@@ -90,13 +90,13 @@ input_ns = [0.03, 0.57]
 [[timing.port]]
 name = "tape_wr_*"
 modes = ["func"]
-output_ns = [-0.15, 0.45]
+output_ns = [-0.15, 0.3]
 
 [[timing.port]]
 name = "feed_*"
 modes = ["func"]
 input_ns = [0.03, 0.45]
-output_ns = [-0.14, 0.6]
+output_ns = [-0.13, 0.55]
 
 [[timing.port]]
 name = "rst"
@@ -111,7 +111,7 @@ input_ns = [0.02, 0.35]
 [[timing.port]]
 name = "res_*"
 modes = ["func"]
-output_ns = [-0.22, 0.3]
+output_ns = [-0.22, 0.26]
 
 [[timing.port]]
 name = "tape_claim*"
