@@ -29,6 +29,10 @@ utl::info FLW 946 "feed tree: $feed_branches branches opened to repair"
 
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 3000 -verbose
+
+# Setup repair resizes and removes buffers after design repair, so design
+# repair runs once more before hold.
+repair_design -slew_margin 10 -cap_margin 10
 # At most 3% of the instances as hold buffers: after the tree's repair the
 # misses here are the few hundred endpoints whose clocks the routed wires
 # moved. Should the limit stop it (RSZ-0060), the flow goes on with what it
@@ -44,6 +48,22 @@ detailed_placement
 # took about a second a net). So the repairs run on the first route's
 # parasitics and the whole design is routed again.
 global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_post_setup_repair.rpt
+estimate_parasitics -global_routing
+
+# repair on the second route
+# The whole route moves wires. top-t12 read 80 slew misses after it (487 ps
+# at the merge's result counters from tile 1's pins), setup 12 ps worse
+# than after the first repair, and hold -15.7 ps where the first repair had
+# left +7.7 ps. The few nets that these repairs change are routed
+# incrementally.
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 1000 -verbose
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 1 -verbose} message]} {
+  puts "grt_repair: second hold repair stopped: $message"
+}
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_second_repair.rpt
 estimate_parasitics -global_routing
 check_placement -verbose
 
