@@ -381,6 +381,16 @@ macros left out.
      - n/a
      - n/a
      - :doc:`top_closure`
+   * - top-t13
+     - top
+     - global route (trial, 8 threads)
+     - -22.3 (second global route)
+     - -0.12 (second global route)
+     - +9.6 (fast, second global route)
+     - 0
+     - n/a
+     - n/a
+     - :doc:`top_closure`
    * - release 1.0
      - both
      - sign-off and ``--release`` (tile PASS, top FAIL)

@@ -442,7 +442,7 @@ routing: its hold repair after the tree stopped at the resizer's limit of
 3,964 buffers at -59 ps on ``tape_wr_data``, and after global routing at
 -44 ps on ``res_delta1[0]``, where the 450 ps maximum left no room.
 
-tile-f11 took 3 h 3 min to GDS (03:18 to 04:21), 42 minutes of it in
+tile-f11 took 1 h 3 min to GDS (03:18 to 04:21), 42 minutes of it in
 detailed routing, which ended clean after four passes. Hold repair after
 the tree ended at -44.6 ps (``tape_wr_addr[5]``, area +15.4%) and after
 global routing at -21.3 ps (``tape_wr_data[214]``). ``signoff run
