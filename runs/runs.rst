@@ -391,6 +391,16 @@ macros left out.
      - n/a
      - n/a
      - :doc:`top_closure`
+   * - tile-f12
+     - tile
+     - sign-off (OPEN: output setup)
+     - -0.7
+     - -0.0007
+     - +3.2 (fast)
+     - 0
+     - 0
+     - 3,603 (routed)
+     - :doc:`tile_full`
    * - release 1.0
      - both
      - sign-off and ``--release`` (tile PASS, top FAIL)

@@ -485,3 +485,68 @@ of the minimum budgets. ``feed_credit`` keeps its 600 ps maximum, so its
 window between -140 and 600 ps is the narrowest; it needed only 11.6 ps at
 the top. The budgets are to be set per output from these figures again, and
 tile-f10 stays the tile of record.
+
+tile-f12: output windows opened, 0.7 ps of setup short
+-----------------------------------------------------
+
+In tile-f11 the outputs that missed hold at the fast corner had almost no
+setup left at the slow corner: ``tape_wr_data`` kept +6.7 ps of setup where
+it missed hold by 21.4 ps, and ``feed_credit`` +115 ps against -31.3 ps.
+The path of ``tape_wr_data[222]`` at the slow corner already held four hold
+cells (``HB4xp67`` took 123 ps there, 41 ps at the fast corner), so any
+further delay for hold broke setup. The repair after the tree stopped with
+RSZ-0064, and the misses went to sign-off.
+
+Commit 0d17edf cut the maximum budgets of these outputs to what the top
+uses (specification, Tile port budgets): ``tape_wr_data`` and
+``tape_wr_addr`` from 450 to 300 ps, ``feed_credit`` from 600 to 550 ps and
+its minimum from -140 to -130 ps, and ``res_*`` from 300 to 260 ps.
+tile-f12 is that commit, built from synthesis at 6 threads (05:21 to 06:33
+with its views, 50 minutes of it in detailed routing, clean after seven
+passes). Hold repair after the tree ended at -25.5 ps against its 20 ps
+margin (``tape_claim``, area +16.7%) and after global routing at +4.5 ps.
+``signoff run signoff/jtok_tile.toml -j 3``:
+
+.. code-block:: none
+
+   OPEN  slack        29 of 30 items passed
+           fail output_setup/func/SS: -0.000694 ns (at least 0), u_queue.head[1]$_SDFFE_PP0P_/QN to tape_wr_data[134]; 1 of 242 endpoints miss, by 0.000694 ns in all
+   OPEN  record       16 of 18 items passed       (cell area and wire differ from tile-f10's)
+   SIGNOFF OPEN jtok_tile (not signed off): 26 passed; open: slack, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - tile-f10
+     - tile-f11
+     - tile-f12
+   * - Setup slack, slow corner (ps)
+     - +18.5
+     - +6.7
+     - -0.7 at ``tape_wr_data[134]``, one endpoint
+   * - Hold slack, fast corner (ps)
+     - +12.2
+     - -31.3 (143 output endpoints)
+     - +3.2
+   * - Cell area (um2), utilization after routing
+     - 3,430.6, 73.6%
+     - 3,572.7, 77%
+     - 3,603.0, 77.2%
+   * - Wire (um)
+     - 116,224
+     - 121,810
+     - 126,658
+   * - Power at the workload (mW), IR drop
+     - 5.02, 0.206%
+     - 4.91
+     - 4.92, 0.230%
+
+Every output now holds its minimum budget. The one setup miss is the write
+queue's head pointer, which selects the slot on all 160 data bits, into
+``tape_wr_data[134]``: setup repair after global routing left every
+endpoint at +20.4 ps or more, and the routed wires took 21 ps of this one. The top-f12
+run was started on this tile's views before the miss was seen, so the tile
+stays as it is for that run; the next tile needs more setup margin on the
+write queue's outputs, or an ECO on the routed tile followed by a top on
+its views.
