@@ -401,6 +401,16 @@ macros left out.
      - 0
      - 3,603 (routed)
      - :doc:`tile_full`
+   * - top-f12
+     - top
+     - global route (detailed routing running)
+     - -12.4 (second global route)
+     - -0.02 (second global route)
+     - +9.9 (fast, second global route)
+     - 0 (after 14 and 11 extra iterations)
+     - n/a
+     - n/a
+     - :doc:`top_closure`
    * - release 1.0
      - both
      - sign-off and ``--release`` (tile PASS, top FAIL)

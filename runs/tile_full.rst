@@ -423,10 +423,9 @@ failed only on that row: nothing failed under it any more.
      - 116,224
 
 The flow took 67 minutes at 6 threads, 40 of them in detailed routing.
-The routed tile is runs/jtok_tile_route.png (tile-f10, the final report's
-picture scaled by ``flow/picture.py``).
-
-.. image:: jtok_tile_route.png
+The final report's picture of the routed tile, scaled by
+``flow/picture.py``, is in the tile-f12 section below (runs/jtok_tile_route.png
+held tile-f10's until tile-f12).
 
 tile-f11: minimum output budgets, not signed off
 ------------------------------------------------
@@ -550,3 +549,8 @@ run was started on this tile's views before the miss was seen, so the tile
 stays as it is for that run; the next tile needs more setup margin on the
 write queue's outputs, or an ECO on the routed tile followed by a top on
 its views.
+
+The routed tile-f12, from the final report's picture scaled by
+``flow/picture.py`` (``make pictures``):
+
+.. image:: jtok_tile_route.png

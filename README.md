@@ -41,9 +41,9 @@ recorded for its databases. Runs/runs.rst gives each run's commit.
   24 pins. The own checks passed except flat timing.
 
 After the release (runs/top_closure.rst and runs/tile_full.rst, last
-sections). The committed inputs at the head of main give tile-f11 and a new
-top, so `make signoff` there rebuilds the tile and the top from synthesis;
-no top has been routed on them yet.
+sections). The committed inputs at the head of main give tile-f12 and
+top-f12, so `make signoff` there rebuilds the tile and the top from
+synthesis.
 
 - The tile's fast Liberty view gave each output the clock-to-output of its
   latest path, which hid hold misses of up to 65.5 ps at the tape SRAMs.
@@ -56,14 +56,21 @@ no top has been routed on them yet.
   global route read setup -270.6 ps with 171 slew misses. The tile's
   minimum output budgets were therefore derived from flat timing (82e39e7,
   2202317) so that the tile carries that delay itself.
-- tile-f11 (commit 2202317, those budgets): SIGNOFF FAIL, 26 passed; its
-  outputs miss the new minimum budgets by up to 31.3 ps at the fast corner
-  (143 of 242 output endpoints), and its figures are not recorded. Both
-  stand in signoff/pending. tile-f10 stays the tile of record.
-- top-t12 (a trial to global route on tile-f11's views): no hold buffer
-  left in the channels, 12 and 11 extra global-route iterations, setup
-  -48.4 ps, hold -15.7 ps and 80 slew misses after the second route, the
-  best global route of any top so far (runs/top_closure.rst).
+- tile-f11 (commit 2202317) missed those minimum budgets by up to 31.3 ps,
+  because its maximum budgets left the hold delay no room under setup.
+  tile-f12 (commit 0d17edf, maximum budgets cut to what the top uses):
+  every output holds its minimum budget (hold +3.2 ps), and one output,
+  `tape_wr_data[134]`, is 0.7 ps short of setup. SIGNOFF OPEN, 26 passed;
+  slack and record open in signoff/pending. tile-f10 stays the tile of
+  record.
+- The top's repair after global routing now repairs again on the second
+  route (69f6a6a). On top-t12's clock-tree database (top-t13) the second
+  route went from setup -48.4 ps, hold -15.7 ps and 80 slew misses to
+  -22.3 ps, +9.6 ps and 6.
+- top-f12 (commit 69f6a6a, on tile-f12's views, 12 threads): global route
+  with no overflow, setup -12.4 ps (the splitter's beat counter), hold
+  +9.9 ps, 2 slew misses; detailed routing started at 07:39 and had not
+  ended when this was written.
 - The ECO stage ran its repairs on top-f9r (setup -68.5 to -9.4 ps, hold
   -12.6 to +8.1 ps, 223 slew misses to 0) but its detailed routing needs
   the whole machine (27.5 GB at 30% of its first pass) and was stopped by
@@ -122,24 +129,24 @@ minutes).
 Open, in the order they block sign-off:
 
 - Top timing and slew on top-f9r: setup -77.9 ps and 138 slew misses,
-  most on the merge's tape read multiplexers, whose nets the second global
-  route took round congestion, and hold -12.6 ps at the fast corner. The
-  ECO stage (`make flow-jtok-eco`, signed by signoff/jtok_eco.toml) fixes
-  them in its repairs, but its detailed routing routes the whole top again
-  and needs the machine to itself.
+  and hold -12.6 ps at the fast corner. top-f12's global route reads
+  -12.4 ps, +9.9 ps and 2 misses; its sign-off is not yet run. The ECO
+  stage (`make flow-jtok-eco`, signed by signoff/jtok_eco.toml) repairs
+  what remains, but its detailed routing routes the whole top again and
+  needs the machine to itself.
 - Flat hold at the tape SRAMs and the merge's slot registers (-65.5 ps at
-  the fast corner on top-f9r): the tile's minimum output budgets move the
-  needed delay into the tile, but tile-f11 misses them by up to 31.3 ps
-  (`feed_credit`, whose 600 ps maximum leaves the narrowest window, and
-  `tape_wr_data`), and no top has been routed on them yet.
+  the fast corner on top-f9r with tile-f10): tile-f12 carries the delay
+  in its minimum output budgets, and flat timing has not yet been run on
+  tile-f12 with a routed top.
+- tile-f12's one output 0.7 ps short of setup (`tape_wr_data[134]`, the
+  write queue's head pointer).
 - Clock slew at 24 clock pins of the merge (91.5 ps against 60 ps): fixed
-  in the flow by cf76bda, not yet in a routed top.
-- Congestion in the 6 um channels between the east tiles and the tape
-  SRAMs, which every tile signal crosses: cleared of hold buffers in
-  top-t12, not yet in a routed top. No region or guide for the splitter,
-  dealer and merge is in use.
-- Setup at the splitter's 32-bit beat counter (-48.4 ps in top-t12's
-  global route, also the worst in top-f9 and top-t10).
+  in the flow by cf76bda, not yet signed off on a routed top.
+- No region or guide for the splitter, dealer and merge is in use. The
+  6 um channels between the east tiles and the tape SRAMs hold no hold
+  buffer since top-t12.
+- Setup at the splitter's 32-bit beat counter (-12.4 ps in top-f12's
+  global route, also the worst in top-f9, top-t10 and top-t12).
 
 ## Tools
 
