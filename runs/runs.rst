@@ -403,13 +403,13 @@ macros left out.
      - :doc:`tile_full`
    * - top-f12
      - top
-     - global route (detailed routing running)
-     - -12.4 (second global route)
-     - -0.02 (second global route)
-     - +9.9 (fast, second global route)
+     - sign-off (FAIL: record; OPEN: slack, clocks, electrical, levels)
+     - -70.8 (second global route -12.4)
+     - -10.45
+     - -1.1 (fast)
      - 0 (after 14 and 11 extra iterations)
-     - n/a
-     - n/a
+     - 0
+     - 7,311 (routed)
      - :doc:`top_closure`
    * - release 1.0
      - both

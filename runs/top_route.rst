@@ -7,8 +7,10 @@ views of tile-p3 (placed only, 600 ps budgets) and the RTL of commit 206997a.
 
 .. image:: jtok_route.png
 
-The picture is top-r1 after the clock tree and its repair. It has the
-placement of top-p3, because none of the guided placements finished.
+The file held top-r1's picture after the clock tree and its repair (the
+placement of top-p3, because none of the guided placements finished).
+Later routed tops replaced it, and it now shows top-f12
+(runs/top_closure.rst).
 
 Guided placement
 ----------------

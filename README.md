@@ -10,7 +10,7 @@ start state and realigns the tapes into one output stream. Ten
 `fakeram7_64x256` SRAMs stage the input and hold the tiles' tapes; a register
 ring on its own 50 MHz clock gives access to status and memory BIST.
 
-![Routed top, jtok (run top-f9r)](runs/jtok_route.png)
+![Routed top, jtok (run top-f12)](runs/jtok_route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) with
 [doc/interface.rst](doc/interface.rst) (ports, tape format, ring registers,
@@ -67,10 +67,16 @@ synthesis.
   route (69f6a6a). On top-t12's clock-tree database (top-t13) the second
   route went from setup -48.4 ps, hold -15.7 ps and 80 slew misses to
   -22.3 ps, +9.6 ps and 6.
-- top-f12 (commit 69f6a6a, on tile-f12's views, 12 threads): global route
-  with no overflow, setup -12.4 ps (the splitter's beat counter), hold
-  +9.9 ps, 2 slew misses; detailed routing started at 07:39 and had not
-  ended when this was written.
+- top-f12 (commit 69f6a6a, on tile-f12's views, 12 threads): the second
+  global route read setup -12.4 ps, hold +9.9 ps and 2 slew misses, and
+  detailed routing ended clean in 1 h 4 min (8 passes, against 44 for
+  top-f9r). Sign-off: SIGNOFF FAIL on record (its area and wire differ
+  from top-f9r's in runs/signoff.csv, and it is not recorded), open on
+  slack, clocks, electrical and levels, 25 passed. Setup -70.8 ps (506
+  endpoints, the merge realigner's crossbar), hold -1.1 ps (2 endpoints),
+  82 slew misses, clock slew 62.3 ps at 5 pins and port skew 60.3 ps at
+  the merge's output registers. The routed wires read about 58 ps slower
+  than the global-route estimate that the repairs used.
 - The ECO stage ran its repairs on top-f9r (setup -68.5 to -9.4 ps, hold
   -12.6 to +8.1 ps, 223 slew misses to 0) but its detailed routing needs
   the whole machine (27.5 GB at 30% of its first pass) and was stopped by
@@ -128,25 +134,25 @@ minutes).
 
 Open, in the order they block sign-off:
 
-- Top timing and slew on top-f9r: setup -77.9 ps and 138 slew misses,
-  and hold -12.6 ps at the fast corner. top-f12's global route reads
-  -12.4 ps, +9.9 ps and 2 misses; its sign-off is not yet run. The ECO
-  stage (`make flow-jtok-eco`, signed by signoff/jtok_eco.toml) repairs
-  what remains, but its detailed routing routes the whole top again and
-  needs the machine to itself.
+- Top timing and slew on top-f12: setup -70.8 ps, hold -1.1 ps and 82
+  slew misses, against -12.4 ps, +9.9 ps and 2 at its global route, on
+  whose estimated wires the flow's repairs ran. The ECO stage (`make
+  flow-jtok-eco`, signed by signoff/jtok_eco.toml) repairs on the
+  extracted wires; its run on top-f12 was in detailed routing when this
+  was written.
+- Port skew 60.3 ps at the merge's output registers (at most 50) and
+  clock slew 62.3 ps at 5 pins (at most 60), top-f12.
 - Flat hold at the tape SRAMs and the merge's slot registers (-65.5 ps at
   the fast corner on top-f9r with tile-f10): tile-f12 carries the delay
   in its minimum output budgets, and flat timing has not yet been run on
   tile-f12 with a routed top.
 - tile-f12's one output 0.7 ps short of setup (`tape_wr_data[134]`, the
   write queue's head pointer).
-- Clock slew at 24 clock pins of the merge (91.5 ps against 60 ps): fixed
-  in the flow by cf76bda, not yet signed off on a routed top.
 - No region or guide for the splitter, dealer and merge is in use. The
   6 um channels between the east tiles and the tape SRAMs hold no hold
   buffer since top-t12.
 - Setup at the splitter's 32-bit beat counter (-12.4 ps in top-f12's
-  global route, also the worst in top-f9, top-t10 and top-t12).
+  global route, -45.0 ps routed).
 
 ## Tools
 
