@@ -77,7 +77,37 @@ utl::info FLW 940 "ECO: [dict size $touched] nets touched, $rerouted wires remov
 global_route -end_incremental
 
 write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+
+# The router can stop with DRT-1231 on a pin that the ECO did not touch,
+# whose access points the kept wires of its neighbours now block. That
+# pin's nets lose their wires too, and the routing starts again.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set blocked [regexp -all -inline {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $route_log]
+  if {$blocked eq "" || $attempt >= 5} {
+    error "ECO routing stopped in attempt $attempt: $message"
+  }
+  set released 0
+  foreach {line inst_name} $blocked {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "ECO routing: no instance $inst_name"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr released
+      }
+    }
+  }
+  utl::info FLW 980 "ECO routing attempt $attempt stopped on [expr {[llength $blocked] / 2}] pins without access, $released wires removed"
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
