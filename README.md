@@ -142,10 +142,10 @@ Open, in the order they block sign-off:
   was written.
 - Port skew 60.3 ps at the merge's output registers (at most 50) and
   clock slew 62.3 ps at 5 pins (at most 60), top-f12.
-- Flat hold at the tape SRAMs and the merge's slot registers (-65.5 ps at
-  the fast corner on top-f9r with tile-f10): tile-f12 carries the delay
-  in its minimum output budgets, and flat timing has not yet been run on
-  tile-f12 with a routed top.
+- Flat timing on top-f12 with tile-f12: setup -70.8 ps (the top's own
+  realigner paths), hold -2.4 ps in func and -1.7 ps in shift mode at the
+  fast corner, on the top's own paths. The hold misses at the tile
+  boundaries (-65.5 ps on top-f9r with tile-f10) are gone.
 - tile-f12's one output 0.7 ps short of setup (`tape_wr_data[134]`, the
   write queue's head pointer).
 - No region or guide for the splitter, dealer and merge is in use. The
