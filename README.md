@@ -77,10 +77,17 @@ synthesis.
   82 slew misses, clock slew 62.3 ps at 5 pins and port skew 60.3 ps at
   the merge's output registers. The routed wires read about 58 ps slower
   than the global-route estimate that the repairs used.
-- The ECO stage ran its repairs on top-f9r (setup -68.5 to -9.4 ps, hold
-  -12.6 to +8.1 ps, 223 slew misses to 0) but its detailed routing needs
-  the whole machine (27.5 GB at 30% of its first pass) and was stopped by
-  the kernel's out-of-memory killer beside the release run.
+- The own checks on top-f12 with tile-f12 passed except flat timing: SLVT
+  share, clock gating (99.3% and 91.0%), four-state, scan shift through
+  every chain of both levels, and the IR map (top 1.742% VSS at 1.25
+  times the workload's power, runs/jtok_f12_ir_vss.png). `make
+  power-ratios` was running when this was written.
+- top-f12e, the ECO stage on top-f12 (`make flow-jtok-eco`, 1 h 17 min,
+  routed clean): setup -70.8 to -61.2 ps (125 endpoints, TNS -3.16 ns),
+  hold and the 82 slew misses at the slow corner cleared, but 12 new slew
+  misses at the tiles' feed pins (115 ps against 60). Its repair judged
+  the changed nets by estimate, and their routed wires read 63 ps slower
+  again. The ECO stage is not part of `make signoff`.
 
 RTL freeze was declared at 5a70239. The RTL changed after it at 7707259 for
 the reasons recorded in doc/design_review.rst (Review of the changes after
@@ -137,9 +144,10 @@ Open, in the order they block sign-off:
 - Top timing and slew on top-f12: setup -70.8 ps, hold -1.1 ps and 82
   slew misses, against -12.4 ps, +9.9 ps and 2 at its global route, on
   whose estimated wires the flow's repairs ran. The ECO stage (`make
-  flow-jtok-eco`, signed by signoff/jtok_eco.toml) repairs on the
-  extracted wires; its run on top-f12 was in detailed routing when this
-  was written.
+  flow-jtok-eco`, signed by signoff/jtok_eco.toml) took setup to
+  -61.2 ps on top-f12 (top-f12e) for the same reason. The next step is a
+  parasitic estimate that agrees with the extracted wires, measured on
+  top-f12's routed nets.
 - Port skew 60.3 ps at the merge's output registers (at most 50) and
   clock slew 62.3 ps at 5 pins (at most 60), top-f12.
 - Flat timing on top-f12 with tile-f12: setup -70.8 ps (the top's own
