@@ -411,6 +411,26 @@ macros left out.
      - 0
      - 7,311 (routed)
      - :doc:`top_closure`
+   * - top-f12e
+     - top
+     - ECO stage on top-f12, sign-off (FAIL: slack, electrical)
+     - -61.2
+     - -3.16
+     - pass
+     - n/a
+     - 0
+     - n/a
+     - :doc:`top_closure`
+   * - tile-f12e
+     - tile
+     - ECO stage trial on tile-f12, stopped in detailed routing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`tile_full`
    * - release 1.0
      - both
      - sign-off and ``--release`` (tile PASS, top FAIL)

@@ -550,6 +550,20 @@ stays as it is for that run; the next tile needs more setup margin on the
 write queue's outputs, or an ECO on the routed tile followed by a top on
 its views.
 
+tile-f12e was a trial of the ECO stage (``flow/jtok/eco.tcl``, run by hand
+as the tile's ``eco`` variant at 3 threads) on the routed tile-f12. Its
+repairs swapped three cells to a faster threshold flavour for setup and
+added one hold buffer (7 nets touched). Detailed routing went over the
+whole tile and stopped 15 minutes in::
+
+   [ERROR DRT-1231] Pin u_chunkbuf.g_buf\[0\].g_beat\[2\].beat_data\[49\]$_DFF_P_/SE does not have access point
+
+The pin belongs to a flop that the ECO had not touched. After 02d56d9 the
+stage removes the wires of that instance's nets and routes again; the
+second attempt passed that pin and ended its first pass with 1,113
+violations, and was then stopped to leave memory to top-f12e beside it.
+Its sign-off was not run.
+
 The routed tile-f12, from the final report's picture scaled by
 ``flow/picture.py`` (``make pictures``):
 
