@@ -80,14 +80,16 @@ synthesis.
 - The own checks on top-f12 with tile-f12 passed except flat timing: SLVT
   share, clock gating (99.3% and 91.0%), four-state, scan shift through
   every chain of both levels, and the IR map (top 1.742% VSS at 1.25
-  times the workload's power, runs/jtok_f12_ir_vss.png). `make
-  power-ratios` was running when this was written.
+  times the workload's power, runs/jtok_f12_ir_vss.png), and the power
+  ratios (idle 9.8% and quarter load 32.9% of the block's 66.62 mW of
+  standard-cell power at full load).
 - top-f12e, the ECO stage on top-f12 (`make flow-jtok-eco`, 1 h 17 min,
   routed clean): setup -70.8 to -61.2 ps (125 endpoints, TNS -3.16 ns),
   hold and the 82 slew misses at the slow corner cleared, but 12 new slew
   misses at the tiles' feed pins (115 ps against 60). Its repair judged
   the changed nets by estimate, and their routed wires read 63 ps slower
-  again. The ECO stage is not part of `make signoff`.
+  again. SIGNOFF FAIL (jtok_eco), 26 passed; failed: slack, clocks,
+  electrical and record. The ECO stage is not part of `make signoff`.
 
 RTL freeze was declared at 5a70239. The RTL changed after it at 7707259 for
 the reasons recorded in doc/design_review.rst (Review of the changes after
@@ -136,8 +138,8 @@ coverage. Release 1.0 (cfb5a95) is recorded in runs/release.rst: its
 `make signoff` ran `make handoff`, whose check passed on all 24 views, and
 the three power figures of each level and of the block, with their
 activity, and the IR map come from the same databases
-(doc/integration.rst). CI passed on a clean clone of 5c22dd9 (about 13
-minutes).
+(doc/integration.rst). CI passed on a clean clone of 7cdd341 (about 18
+minutes, beside a sign-off run).
 
 Open, in the order they block sign-off:
 
