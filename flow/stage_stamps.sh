@@ -44,7 +44,8 @@ stage_inputs() {
       # the level's own scripts, less those of the later stages and those
       # that no stage runs
       ls flow/common/scan_connect.tcl flow/$level/*.tcl |
-        grep -v -e grt_ -e power_sources -e eco.tcl -e sram_clock -e clock_trunk -e gate_balance -e clock_fix -e final_report
+        grep -v -e grt_ -e power_sources -e eco.tcl -e sram_clock -e clock_trunk -e gate_balance -e clock_fix -e final_report \
+          -e wire_resistance
       ;;
     place)
       ls flow/common/scan_stitch.tcl
@@ -57,6 +58,9 @@ stage_inputs() {
       ;;
     route)
       ls flow/$level/grt_*.tcl
+      if [ "$level" = jtok ]; then
+        ls flow/jtok/wire_resistance.tcl
+      fi
       ;;
     finish)
       ls flow/common/final_report.tcl

@@ -130,9 +130,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(JTOK_ROOT)/flow/jtok/grt_repair.tcl
 # Leaves wider than 45 um are split into groups of at most 30 um, the
 # tree builder's own cluster diameter (flow/jtok/clock_fix.tcl). A leaf
-# buffer more than 40 um from its registers' box gives them a buffer of
-# their own (flow/jtok/grt_leaf_reach.tcl). The merge's slot leaves of
-# top-f9r stood 28 to 36 um away and met the clock slew limit.
+# buffer more than 40 um from the far corner of its registers' box gives
+# them a buffer of their own (flow/jtok/grt_leaf_reach.tcl). On top-f12 the
+# three leaves that reached further than 34 um (42 to 47 um) had the worst
+# clock slews, up to 62.3 ps at TT.
 export JTOK_CLOCK_LEAF_SPAN = 45
 export JTOK_CLOCK_LEAF_GROUP = 30
 export JTOK_CLOCK_LEAF_REACH = 40

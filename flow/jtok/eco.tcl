@@ -16,6 +16,14 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 }
 source $::env(FASTROUTE_TCL)
 
+# Every other net keeps its extracted parasitics, but a net that a repair
+# changes is estimated from global routing, which read the routed wires of
+# top-f12 about 1.5 times too low in resistance (flow/jtok/grt_repair.tcl).
+# On the platform's values the ECO of top-f12 (top-f12e) ended its setup
+# repair at +2.2 ps, and sign-off read -61.2 ps.
+source $::env(JTOK_ROOT)/flow/jtok/wire_resistance.tcl
+jtok_wire_resistance 1.5
+
 set block [ord::get_db_block]
 proc placement_key {inst} {
   set box [$inst getBBox]

@@ -106,8 +106,8 @@ proc jtok_all_registers {net} {
   return $registers
 }
 
-# the port above a gate's clock input, through buffers only; empty when
-# another gate or a logic cell lies between
+# the port above a gate's clock input, through buffers and other gates;
+# empty when a logic cell lies between
 proc jtok_gate_root {gate} {
   set net [[$gate findITerm CLK] getNet]
   while {$net != "NULL"} {
@@ -119,10 +119,14 @@ proc jtok_gate_root {gate} {
       return ""
     }
     set inst [$driver getInst]
-    if {![string match {BUF*} [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[string match {BUF*} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match {ICG*} $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
       return ""
     }
-    set net [[$inst findITerm A] getNet]
   }
   return ""
 }
@@ -144,7 +148,12 @@ proc jtok_gate_spread {gates} {
   return [list [lindex $means 0] [lindex $means end]]
 }
 
-# gates on clk that no other gate feeds, with their registers
+# gates on clk with registers of their own
+# A gate behind another gate counts too. The merge's output registers sit
+# behind the synthesized enable gate inside u_merge.u_output.u_gate_out,
+# with no buffer chain of their own, and on top-f12 they were clocked 56 ps
+# ahead of the other port registers (port skew 60.3 ps at
+# u_merge.u_output.out_data[101], limit 50 ps, 256 of 544 registers over).
 set gates {}
 foreach inst [$block getInsts] {
   if {![string match {ICG*} [[$inst getMaster] getName]]} {

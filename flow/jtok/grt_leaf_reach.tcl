@@ -3,7 +3,11 @@
 # drives, whose wire then breaks the 60 ps clock slew limit although the
 # registers sit close together (top-f9r: clkbuf_2_1_0__36494_ stood 65 um
 # from its 10 registers, which lie within 9 um, and gave 91.5 ps at TT).
-# Such a leaf's registers get a BUFx12 of their own at their centre.
+# The reach is measured to the far corner of the registers' box. Measured
+# to the near edge, it passed clkbuf_2_3_0__36494_ of top-f12, 18 um below
+# 19 registers spread over 19 um, whose far register lies 42 um away and
+# saw 62.3 ps at TT. Such a leaf's registers get a BUFx12 of their own at
+# their centre.
 # Sourced after flow/jtok/clock_fix.tcl, whose procedures it uses.
 set reach_limit [expr {$::env(JTOK_CLOCK_LEAF_REACH) * $dbu}]
 set reach_nets {}
@@ -30,7 +34,7 @@ foreach net $reach_nets {
   }
   lassign [jtok_box $registers] x0 y0 x1 y1
   lassign [jtok_box [list $driver]] dx dy
-  set reach [expr {max($x0 - $dx, $dx - $x1, 0) + max($y0 - $dy, $dy - $y1, 0)}]
+  set reach [expr {max(abs($x0 - $dx), abs($x1 - $dx)) + max(abs($y0 - $dy), abs($y1 - $dy))}]
   if {$reach <= $reach_limit} {
     continue
   }
@@ -46,7 +50,7 @@ foreach net $reach_nets {
     utl::error FLW 977 "far leaves: no buffer inserted on [$net getName]"
   }
   [[$inst findITerm Y] getNet] setSigType CLOCK
-  utl::info FLW 978 [format "far leaves: %s stands %.1f um from its %d registers, which get a buffer of their own" \
+  utl::info FLW 978 [format "far leaves: %s reaches %.1f um to its far register of %d, which get a buffer of their own" \
     [$net getName] [expr {$reach / double($dbu)}] [llength $registers]]
   incr far_leaves
 }

@@ -15,6 +15,24 @@ set jtok_clock_parasitics -global_routing
 source $::env(JTOK_ROOT)/flow/jtok/clock_fix.tcl
 source $::env(JTOK_ROOT)/flow/jtok/grt_leaf_reach.tcl
 
+# wire resistance for setup repair
+# Global-route parasitics read the routed top too fast. On top-f12 its 200
+# worst endpoints lost 45 ps of setup on average from the global-route
+# estimate to the extracted parasitics (-12.4 ps after this hook, -70.8 ps
+# at sign-off), and the 82 pins that sign-off found over the slew limit
+# (up to 418 ps) read 278 ps or less here, while wire capacitance agreed
+# within 4% over all nets. With the platform's layer and via resistances
+# scaled by 1.5 the median slew ratio of those pins fell from 1.22 to 1.09
+# and the setup loss of the 200 endpoints to 30 ps, while the other
+# endpoints read 4 ps pessimistic. Setup repair therefore runs on 1.5 times
+# the resistance with a margin of 20 ps. Design repair stays on the
+# platform's values: on the scaled ones it found far more nets to buffer,
+# each re-routed as it changes, and top-t14 was stopped after an hour
+# inside it. Hold repair, which the scale would make optimistic, stays on
+# the platform's values too.
+source $::env(JTOK_ROOT)/flow/jtok/wire_resistance.tcl
+set jtok_setup_margin 20
+
 # The feed tree's branches (flow/jtok/feed_tree.tcl) are opened to repair
 # again, so that a branch whose routed wire still misses the tile's slew
 # limit gets a buffer here rather than at sign-off.
@@ -28,7 +46,11 @@ foreach net [[ord::get_db_block] getNets] {
 utl::info FLW 946 "feed tree: $feed_branches branches opened to repair"
 
 repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 3000 -verbose
+jtok_wire_resistance 1.5
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $jtok_setup_margin -repair_tns 100 -max_iterations 3000 -verbose
+jtok_wire_resistance 1.0
+estimate_parasitics -global_routing
 
 # Setup repair resizes and removes buffers after design repair, so design
 # repair runs once more before hold.
@@ -57,7 +79,11 @@ estimate_parasitics -global_routing
 # left +7.7 ps. The few nets that these repairs change are routed
 # incrementally.
 repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 1000 -verbose
+jtok_wire_resistance 1.5
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $jtok_setup_margin -repair_tns 100 -max_iterations 1000 -verbose
+jtok_wire_resistance 1.0
+estimate_parasitics -global_routing
 if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 1 -verbose} message]} {
   puts "grt_repair: second hold repair stopped: $message"
 }

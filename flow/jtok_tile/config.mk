@@ -71,9 +71,10 @@ export JTOK_FLOW_SDC = $(JTOK_ROOT)/constraints/jtok_tile_flow.sdc
 # Sign-off read hold 14 ps below the flow at one endpoint (tile-f5), so
 # the tile repairs hold to 20 ps.
 export HOLD_SLACK_MARGIN = 20
-# Detailed routing cost the tile 9 ps of setup against global routing
-# (tile-f3), so repair aims 20 ps above zero.
-export SETUP_SLACK_MARGIN = 20
+# Detailed routing cost the tile 9 ps of setup against global routing in
+# tile-f3 and 21.1 ps in tile-f12 (+20.4 ps after the repair, -0.7 ps at
+# sign-off, tape_wr_data[134]), so repair aims 35 ps above zero.
+export SETUP_SLACK_MARGIN = 35
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(JTOK_ROOT)/flow/jtok_tile/grt_layers.tcl
