@@ -204,19 +204,22 @@ pictures:
 	    -rd target=runs/$${level}_route.png || exit 1; \
 	done
 
-# ECO on the routed top
-# flow/jtok/eco.tcl repairs the routed top with its extracted parasitics and
-# routes again only what it touched. Its database is the eco variant's
-# 6_1_fill.odb, which the flow's own final report and GDS merge take on.
-ECO_SOURCE := $(call flow_results,jtok)
-ECO_RESULTS := $(call flow_results,jtok,eco)
+# ECO on each routed level
+# flow/jtok/eco.tcl repairs a routed level with its extracted parasitics and
+# routes again only what it touched. Its database is the level's eco
+# variant's 6_1_fill.odb, which the flow's own final report and GDS merge
+# take on. The targets are flow-jtok_tile-eco and flow-jtok-eco, and each
+# level's ECO is signed by signoff/LEVEL_eco.toml.
+define flow_eco
+.PHONY: flow-$(1)-eco
+flow-$(1)-eco: flow-$(1)-finish
+	$(call flow_clean,$(1),eco)
+	mkdir -p $(call flow_results,$(1),eco)
+	$(call flow_make,$(1),eco) run RUN_SCRIPT=$(CURDIR)/flow/jtok/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_SOURCE_DIR=$(CURDIR)/$(call flow_results,$(1))
+	$(call flow_make,$(1),eco) do-6_report $(CURDIR)/build/flow/$(1)/objects/asap7/$(1)/eco/klayout.lyt
+	$(call flow_make,$(1),eco) do-gds-merged
+	cp $(call flow_results,$(1),eco)/6_1_merged.gds $(call flow_results,$(1),eco)/6_final.gds
+endef
 
-.PHONY: flow-jtok-eco
-flow-jtok-eco: flow-jtok-finish
-	$(call flow_clean,jtok,eco)
-	mkdir -p $(ECO_RESULTS)
-	$(call flow_make,jtok,eco) run RUN_SCRIPT=$(CURDIR)/flow/jtok/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_SOURCE_DIR=$(CURDIR)/$(ECO_SOURCE)
-	$(call flow_make,jtok,eco) do-6_report $(CURDIR)/build/flow/jtok/objects/asap7/jtok/eco/klayout.lyt
-	$(call flow_make,jtok,eco) do-gds-merged
-	cp $(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_final.gds
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_eco,$(level))))
