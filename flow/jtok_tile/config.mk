@@ -78,6 +78,7 @@ export SETUP_SLACK_MARGIN = 35
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(JTOK_ROOT)/flow/jtok_tile/grt_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(JTOK_ROOT)/flow/jtok_tile/grt_hold.tcl
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(JTOK_ROOT)/flow/common/final_report.tcl
