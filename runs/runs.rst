@@ -431,6 +431,76 @@ macros left out.
      - n/a
      - n/a
      - :doc:`tile_full`
+   * - tile-f13
+     - tile
+     - sign-off (OPEN: output hold)
+     - +15.4
+     - 0
+     - -1.3 (fast, ``tape_wr_data[5]``)
+     - 0
+     - 0
+     - 3,603 (routed)
+     - :doc:`tile_full`
+   * - tile-f13e
+     - tile
+     - ECO stage on tile-f13, stopped in detailed routing (violations growing)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1,526
+     - n/a
+     - :doc:`tile_full`
+   * - top-t14
+     - top
+     - global route, stopped in the first design repair
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`top_closure`
+   * - top-t15
+     - top
+     - global route (flow)
+     - -4.4
+     - -0.024
+     - +10.0 (fast)
+     - 0
+     - n/a
+     - n/a
+     - :doc:`top_closure`
+   * - top-t16
+     - top
+     - global route (flow)
+     - -17.1
+     - -0.022
+     - +10.0 (fast)
+     - 0
+     - n/a
+     - n/a
+     - :doc:`top_closure`
+   * - top-t16
+     - top
+     - routed, sign-off's slack, clocks and electrical (FAIL: slack, electrical)
+     - -43.6
+     - -1.79
+     - -1.6 (fast)
+     - 0
+     - 0
+     - n/a
+     - :doc:`top_closure`
+   * - tile-f14
+     - tile
+     - sign-off (PASS)
+     - +17.4
+     - 0
+     - +11.9 (fast)
+     - 0
+     - 0
+     - 3,604 (routed)
+     - :doc:`tile_full`
    * - release 1.0
      - both
      - sign-off and ``--release`` (tile PASS, top FAIL)

@@ -19,16 +19,16 @@ jtok,wire_length_um,913645
 jtok_tile,bench_bytes_per_cycle,32
 jtok_tile,bench_power_from_ns,413
 jtok_tile,bench_power_to_ns,33213
-jtok_tile,cell_area_um2,3430.56
+jtok_tile,cell_area_um2,3604.18
 jtok_tile,core_area_um2,4694.56
 jtok_tile,die_area_um2,5014.28
 jtok_tile,excepted_endpoints,292
 jtok_tile,exceptions,10
-jtok_tile,hold_slack_ns,0.012172
+jtok_tile,hold_slack_ns,0.011888
 jtok_tile,max_delays_ns,1
 jtok_tile,period_ns,1
-jtok_tile,power_mw,5.01554
-jtok_tile,setup_slack_ns,0.018485
+jtok_tile,power_mw,4.91553
+jtok_tile,setup_slack_ns,0.017366
 jtok_tile,synth_cells,18111
 jtok_tile,timed_endpoints,17536
-jtok_tile,wire_length_um,116224
+jtok_tile,wire_length_um,126930

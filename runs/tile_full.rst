@@ -424,8 +424,8 @@ failed only on that row: nothing failed under it any more.
 
 The flow took 67 minutes at 6 threads, 40 of them in detailed routing.
 The final report's picture of the routed tile, scaled by
-``flow/picture.py``, is in the tile-f12 section below (runs/jtok_tile_route.png
-held tile-f10's until tile-f12).
+``flow/picture.py``, is in the tile-f14 section below (runs/jtok_tile_route.png
+held tile-f10's until tile-f12, and tile-f12's until tile-f14).
 
 tile-f11: minimum output budgets, not signed off
 ------------------------------------------------
@@ -564,7 +564,113 @@ second attempt passed that pin and ended its first pass with 1,113
 violations, and was then stopped to leave memory to top-f12e beside it.
 Its sign-off was not run.
 
-The routed tile-f12, from the final report's picture scaled by
-``flow/picture.py`` (``make pictures``):
+
+tile-f13: setup margin 35 ps, one output short of hold
+-----------------------------------------------------
+
+Commit 6977acd raised the tile's setup margin for the repairs after the
+tree and after global routing from 20 to 35 ps, since routing had taken
+21.1 ps from tile-f12's worst endpoint. tile-f13 is that commit, built
+from synthesis at 6 threads (11:18 to 12:38 with its views). Setup repair
+after global routing reached its margin (+35.1 ps), the route report read
++22.3 ps, and the hold repair stopped short of its 20 ps margin::
+
+   final |       0 |       1 |            0 |    +1.7% |   3.309 |   0.000 | tape_wr_data[5]
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+``signoff run signoff/jtok_tile.toml -j 6``:
+
+.. code-block:: none
+
+   OPEN  slack        29 of 30 items passed
+           fail output_hold/func/FF: -0.00132 ns (at least 0), u_queue.g_slot[1].word[5]$_DFF_P_/QN to tape_wr_data[5]; 1 of 242 endpoints miss, by 0.00132 ns in all
+   OPEN  record       15 of 18 items passed       (cell area, power and wire differ from tile-f10's)
+   SIGNOFF OPEN jtok_tile (not signed off): 26 passed; open: slack, record
+
+Setup is met (+15.4 ps), and one output misses its minimum budget by
+1.3 ps. ``tape_wr_data[5]`` has two paths to one port: the head pointer's
+select at the slow corner (+66.9 ps of setup) and the slot register's data
+at the fast corner (-1.3 ps of hold). The hold repair buffers at the port,
+on both paths, and would not spend the setup that the 35 ps margin keeps,
+which a buffer on the data path alone would not have touched. Cell area
+3,602.7 um2 (77.2%), wire 126,382 um, power 4.91 mW.
+
+tile-f13e is the ECO stage on the routed tile-f13 (5 threads, beside the
+top's runs). Its repair added one hold buffer at ``tape_wr_data[5]`` and
+read +8.5 ps of hold; detailed routing started over the whole tile with
+500 spacing violations on M1 and M2 and stopped on a pin without access
+(DRT-1231, ``g_packer[1].u_packer.slot[203]``), after which the stage
+removed that instance's wires and routed again. The violations grew
+instead of clearing (500, 497, then 1,001 and 994 after the first
+restart, 1,526 after a second DRT-1231 at ``u_ring_node.hold[40]``, 570 of
+them M1 and 915 M2 spacing), and the run was stopped after 70 minutes to
+leave memory to top-t16's detailed routing. Its sign-off was not run. The
+ECO stage, which re-routes the whole die, does not converge on this tile,
+so the miss is fixed in the flow instead (tile-f14).
+
+tile-f14: signed off
+--------------------
+
+Commit 1f3f836 adds flow/jtok_tile/grt_hold.tcl after the flow's repair
+on global-route parasitics: hold is repaired once more, keeping 20 ps of
+setup instead of the 35 ps margin. tile-f14 is that commit, built from
+synthesis at 6 threads (14:15 to 15:23 with its views, beside top-t16's
+detailed routing). Up to the global route it repeats tile-f13 exactly;
+the new pass then read::
+
+   final |       0 |      20 |            0 |    +0.0% |  20.071 |   0.000 | g_packer[0].u_packer.word[44]$_DFFE_PP_/SI
+   [INFO RSZ-0032] Inserted 20 hold buffers.
+
+Detailed routing ended clean. The first ``signoff run
+signoff/jtok_tile.toml -j 6`` passed every timing item and failed only on
+the stale pending row (``nothing fails under the pending row
+jtok_tile:slack: remove the row``). With the tile's rows removed from
+signoff/pending, ``signoff run signoff/jtok_tile.toml --record -j 6``
+wrote tile-f14's figures to runs/signoff.csv and ended::
+
+   SIGNOFF PASS jtok_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - tile-f10
+     - tile-f12
+     - tile-f13
+     - tile-f14
+   * - Setup, slow corner (ps)
+     - +18.5
+     - -0.7
+     - +15.4
+     - +17.4
+   * - Hold, fast corner (ps)
+     - +12.2
+     - +3.2
+     - -1.3
+     - +11.9
+   * - Port skew (ps)
+     - 26.3
+     - 24.1
+     - 25.3
+     - 25.7
+   * - Cell area (um2), utilization
+     - 3,430.6, 73.6%
+     - 3,603.0, 77.2%
+     - 3,602.7, 77.2%
+     - 3,604.2, 77.2%
+   * - Wire (um)
+     - 116,224
+     - 126,658
+     - 126,382
+     - 126,930
+   * - Power at the workload (mW), IR drop
+     - 5.02, 0.206%
+     - 4.92, 0.230%
+     - 4.91
+     - 4.92, 0.230%
+
+tile-f14 is the tile of record from here on. Its views are in
+``build/views``; no top has yet been built on them. The routed tile-f14,
+from the final report's picture scaled by ``flow/picture.py``:
 
 .. image:: jtok_tile_route.png

@@ -41,9 +41,10 @@ recorded for its databases. Runs/runs.rst gives each run's commit.
   24 pins. The own checks passed except flat timing.
 
 After the release (runs/top_closure.rst and runs/tile_full.rst, last
-sections). The committed inputs at the head of main give tile-f12 and
-top-f12, so `make signoff` there rebuilds the tile and the top from
-synthesis.
+sections). The committed tile inputs at the head of main give tile-f14,
+which is signed off. No top has yet been built from synthesis on
+tile-f14's views: `make signoff` at the head rebuilds the top from
+synthesis, with the flow scripts that top-t16 ran from its clock tree on.
 
 - The tile's fast Liberty view gave each output the clock-to-output of its
   latest path, which hid hold misses of up to 65.5 ps at the tape SRAMs.
@@ -90,6 +91,29 @@ synthesis.
   the changed nets by estimate, and their routed wires read 63 ps slower
   again. SIGNOFF FAIL (jtok_eco), 26 passed; failed: slack, clocks,
   electrical and record. The ECO stage is not part of `make signoff`.
+- Measured on top-f12, the global-route estimate read the extracted
+  wires 45 ps fast on the 200 worst endpoints and the slew-limit pins 1.22
+  times too low, with wire capacitance within 4%: the wires are slower in
+  resistance. Setup repair after global routing now runs on 1.5 times the
+  platform's resistance with a 20 ps margin, and the ECO stage estimates
+  the nets it changes at that scale (6977acd).
+- Clocks (6977acd): nested clock gates are balanced too, which moves the
+  merge's output registers to the mean, and a leaf buffer's reach is
+  measured to its far register.
+- top-t16 (6977acd from the clock tree on, on top-f12's placement and
+  tile-f12's views, trial variant; sign-off's slack, clocks and
+  electrical groups only): clocks PASS (port skew 45.3 ps, clock slew
+  43.8 ps), setup -43.6 ps (162 endpoints, TNS -1.79 ns, against -70.8 ps,
+  506 and -10.45 ns on top-f12), hold -1.6 ps at 3 ring input endpoints,
+  89 slew misses (worst 399 ps at the stream ports' buffers). The misses
+  are the splitter's beat counter (-43.6 ps) and the realigner
+  (-41.7 ps).
+- tile-f13 (setup margin 35 ps, 6977acd): setup +15.4 ps, but one output
+  1.3 ps short of its minimum budget (`tape_wr_data[5]`); the ECO stage
+  did not converge on it (tile-f13e, violations growing). tile-f14
+  (1f3f836, hold repaired again after global routing keeping 20 ps of
+  setup): setup +17.4 ps, hold +11.9 ps, SIGNOFF PASS with its figures
+  recorded in runs/signoff.csv.
 
 RTL freeze was declared at 5a70239. The RTL changed after it at 7707259 for
 the reasons recorded in doc/design_review.rst (Review of the changes after
@@ -143,26 +167,25 @@ minutes, beside a sign-off run).
 
 Open, in the order they block sign-off:
 
-- Top timing and slew on top-f12: setup -70.8 ps, hold -1.1 ps and 82
-  slew misses, against -12.4 ps, +9.9 ps and 2 at its global route, on
-  whose estimated wires the flow's repairs ran. The ECO stage (`make
-  flow-jtok-eco`, signed by signoff/jtok_eco.toml) took setup to
-  -61.2 ps on top-f12 (top-f12e) for the same reason. The next step is a
-  parasitic estimate that agrees with the extracted wires, measured on
-  top-f12's routed nets.
-- Port skew 60.3 ps at the merge's output registers (at most 50) and
-  clock slew 62.3 ps at 5 pins (at most 60), top-f12.
-- Flat timing on top-f12 with tile-f12: setup -70.8 ps (the top's own
-  realigner paths), hold -2.4 ps in func and -1.7 ps in shift mode at the
-  fast corner, on the top's own paths. The hold misses at the tile
-  boundaries (-65.5 ps on top-f9r with tile-f10) are gone.
-- tile-f12's one output 0.7 ps short of setup (`tape_wr_data[134]`, the
-  write queue's head pointer).
+- The top on tile-f14's views, built from synthesis at the head of main
+  (`make signoff`), has not been run. Its figures and the own checks on
+  it are the next work.
+- Top setup (top-t16): the splitter's 32-bit beat counter, -43.6 ps, whose
+  routed path is eleven gates from `beat_valid`, launched 154 ps after its
+  capture flops are clocked (top-f12). Repair cannot reach it; it needs a
+  clock-tree or logic change (the RTL's nibble carries are mapped by ABC
+  into a chain either way).
+- Top setup (top-t16): the merge realigner's crossbar at -41.7 ps (157
+  endpoints), about 30 ps of estimate error left after the resistance
+  scale, and 89 slew misses on drivers sized for estimated wires. The ECO
+  stage with the scaled estimate has not been run on top-t16.
+- Hold -1.6 ps at three ring inputs (top-t16).
+- Flat timing was last run on top-f12 with tile-f12: setup -70.8 ps, hold
+  -2.4 ps in func and -1.7 ps in shift mode at the fast corner, on the
+  top's own paths.
 - No region or guide for the splitter, dealer and merge is in use. The
   6 um channels between the east tiles and the tape SRAMs hold no hold
   buffer since top-t12.
-- Setup at the splitter's 32-bit beat counter (-12.4 ps in top-f12's
-  global route, -45.0 ps routed).
 
 ## Tools
 
@@ -189,11 +212,13 @@ the levels to GDS in `build/flow/` at 6 and 12 threads. The top is built only
 on the tile's views in `build/views`, which it writes first, and is redone
 from synthesis when their content changes. A stage is redone when the
 content of its inputs changes, not their dates (`flow/stage_stamps.sh`).
-`make flow-jtok-eco` runs the ECO stage on the routed top. `make signoff`
-builds both levels, runs both sign-off runs, then `make handoff` (GDS,
-netlists with and without supply pins, SPEF per corner from sign-off, LEF,
-Liberty at three corners and SDC by mode of both levels in `build/handoff`,
-checked by `flow/handoff_check.sh`) and the own checks (`scan-shift-tile`,
+`make flow-jtok_tile-eco` and `make flow-jtok-eco` run the ECO stage on
+each routed level (signed by signoff/jtok_tile_eco.toml and
+signoff/jtok_eco.toml). `make signoff` builds both levels, runs both
+sign-off runs, then `make handoff` (GDS, netlists with and without
+supply pins, SPEF per corner from sign-off, LEF, Liberty at three
+corners and SDC by mode of both levels in `build/handoff`, checked by
+`flow/handoff_check.sh`) and the own checks (`scan-shift-tile`,
 `scan-shift-top`, `fourstate-final`, `flat-timing`, `power-ratios`,
 `vt-share`, `gating-final`, `ir-picture`). It takes hours and is outside
 CI. `make pin-tables` writes the pin tables of doc/integration.rst, and
