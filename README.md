@@ -105,9 +105,9 @@ synthesis, with the flow scripts that top-t16 ran from its clock tree on.
   electrical groups only): clocks PASS (port skew 45.3 ps, clock slew
   43.8 ps), setup -43.6 ps (162 endpoints, TNS -1.79 ns, against -70.8 ps,
   506 and -10.45 ns on top-f12), hold -1.6 ps at 3 ring input endpoints,
-  89 slew misses (worst 399 ps at the stream ports' buffers). The misses
-  are the splitter's beat counter (-43.6 ps) and the realigner
-  (-41.7 ps).
+  89 slew misses (worst 399 ps, at a stream port's output buffer). The
+  setup misses are the splitter's beat counter (-43.6 ps) and the
+  realigner (-41.7 ps).
 - tile-f13 (setup margin 35 ps, 6977acd): setup +15.4 ps, but one output
   1.3 ps short of its minimum budget (`tape_wr_data[5]`); the ECO stage
   did not converge on it (tile-f13e, violations growing). tile-f14
@@ -171,10 +171,10 @@ Open, in the order they block sign-off:
   (`make signoff`), has not been run. Its figures and the own checks on
   it are the next work.
 - Top setup (top-t16): the splitter's 32-bit beat counter, -43.6 ps, whose
-  routed path is eleven gates from `beat_valid`, launched 154 ps after its
-  capture flops are clocked (top-f12). Repair cannot reach it; it needs a
-  clock-tree or logic change (the RTL's nibble carries are mapped by ABC
-  into a chain either way).
+  routed path is eleven gates from `beat_valid`, which is clocked 165 ps
+  after the counter's flops (top-t16; 154 ps on top-f12). Repair cannot
+  reach it; it needs a change in the clock tree's branches to these
+  registers, or in the logic.
 - Top setup (top-t16): the merge realigner's crossbar at -41.7 ps (157
   endpoints), about 30 ps of estimate error left after the resistance
   scale, and 89 slew misses on drivers sized for estimated wires. The ECO
