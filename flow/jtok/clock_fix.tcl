@@ -95,6 +95,44 @@ proc jtok_mean_arrival {iterms} {
   return [expr {$sum / [llength $iterms]}]
 }
 
+# A leaf buffer whose registers have all moved behind new buffers is taken
+# out, and the new buffers hang on its input net. Left in, it adds a stage
+# and a wire to those registers only (top-t16: beat_valid, on a split leaf,
+# was clocked 165 ps after the beat counter and missed setup by 43.6 ps).
+proc jtok_bypass_leaf {net} {
+  set driver [$net getFirstOutput]
+  if {$driver == "NULL" || [llength [$net getBTerms]] > 0} {
+    return 0
+  }
+  set leaf [$driver getInst]
+  if {![jtok_is_tree_cell $leaf]} {
+    return 0
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} {
+      continue
+    }
+    if {![jtok_is_tree_cell [$iterm getInst]]} {
+      return 0
+    }
+    lappend loads $iterm
+  }
+  set input [[$leaf findITerm A] getNet]
+  if {$input == "NULL" || [llength $loads] == 0} {
+    return 0
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  [$leaf findITerm A] disconnect
+  [$leaf findITerm Y] disconnect
+  odb::dbInst_destroy $leaf
+  odb::dbNet_destroy $net
+  return 1
+}
+
 # 1. wide leaves, first, so that the balance counts their stage
 set span_limit $::env(JTOK_CLOCK_LEAF_SPAN)
 set group_limit $::env(JTOK_CLOCK_LEAF_GROUP)
@@ -144,6 +182,7 @@ foreach clock_port {clk ring_clk} {
 }
 set split_leaves 0
 set leaf_buffers 0
+set bypassed 0
 foreach net $leaf_nets {
   set driver [$net getFirstOutput]
   if {$driver == "NULL" || ![jtok_is_tree_cell [$driver getInst]]} {
@@ -185,8 +224,9 @@ foreach net $leaf_nets {
     incr leaf_buffers
   }
   incr split_leaves
+  incr bypassed [jtok_bypass_leaf $net]
 }
-utl::info FLW 959 "wide leaves: $split_leaves leaves split with $leaf_buffers buffers"
+utl::info FLW 959 "wide leaves: $split_leaves leaves split with $leaf_buffers buffers, $bypassed leaf buffers taken out"
 estimate_parasitics $jtok_clock_parasitics
 
 # 2. balance

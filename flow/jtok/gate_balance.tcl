@@ -17,7 +17,7 @@
 # stage that its registers are early, or its clock input one buffer up its
 # chain to the net whose arrival comes nearest to what the gate needs. A
 # buffer passed over that then drives nothing is removed. A gate moved up
-# loads the net it joins, so three rounds measure again.
+# loads the net it joins, so up to five rounds measure again.
 #
 # Order matters to the parasitics estimator: insert_buffer refuses to run
 # while nets edited through the database wait for new parasitics (EST-0104).
@@ -177,10 +177,14 @@ if {[llength $all_pins] == 0} {
   utl::error FLW 961 "gate balance: no registers on clk"
 }
 
-for {set round 0} {$round < 3} {incr round} {
-  set target [jtok_mean_of $all_pins]
+# The target is the mean before any move. Measured again each round, it
+# rose with every buffer added (top-t14: 946.2 to 964.1 ps over three
+# rounds), gates that had been moved up fell behind it again, and the
+# gates still spread over 50 ps (941 to 991 ps).
+set target [jtok_mean_of $all_pins]
+for {set round 0} {$round < 5} {incr round} {
   lassign [jtok_gate_spread $gates] low high
-  utl::info FLW 962 [format "gate balance round %d: %d gates on clk, gate means %.1f to %.1f ps, all %d registers %.1f ps" \
+  utl::info FLW 962 [format "gate balance round %d: %d gates on clk, gate means %.1f to %.1f ps, %d registers, target %.1f ps" \
     $round [llength $gates] $low $high [llength $all_pins] $target]
   set early {}
   set late {}

@@ -16,6 +16,7 @@ foreach clock_port {clk ring_clk} {
 }
 
 set far_leaves 0
+set far_bypassed 0
 foreach net $reach_nets {
   set driver [$net getFirstOutput]
   if {$driver == "NULL" || ![jtok_is_tree_cell [$driver getInst]]} {
@@ -53,6 +54,7 @@ foreach net $reach_nets {
   utl::info FLW 978 [format "far leaves: %s reaches %.1f um to its far register of %d, which get a buffer of their own" \
     [$net getName] [expr {$reach / double($dbu)}] [llength $registers]]
   incr far_leaves
+  incr far_bypassed [jtok_bypass_leaf $net]
 }
-utl::info FLW 979 "far leaves: $far_leaves leaves given a buffer at their registers"
+utl::info FLW 979 "far leaves: $far_leaves leaves given a buffer at their registers, $far_bypassed leaf buffers taken out"
 estimate_parasitics $jtok_clock_parasitics

@@ -84,6 +84,11 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $jtok_setup_margin -repair_tns 100 -max_iterations 1000 -verbose
 jtok_wire_resistance 1.0
 estimate_parasitics -global_routing
+# Design repair once more after the setup repair, with a wider slew margin.
+# Without it top-t16 kept 26 slew misses from this setup repair (up to
+# 343 ps), and sign-off read its slews about 1.22 times those estimated
+# here (89 pins over), so the last repair leaves a quarter of the limit.
+repair_design -slew_margin 25 -cap_margin 10 -verbose
 if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 1 -verbose} message]} {
   puts "grt_repair: second hold repair stopped: $message"
 }
