@@ -95,10 +95,12 @@ proc jtok_mean_arrival {iterms} {
   return [expr {$sum / [llength $iterms]}]
 }
 
-# A leaf buffer whose registers have all moved behind new buffers is taken
-# out, and the new buffers hang on its input net. Left in, it adds a stage
-# and a wire to those registers only (top-t16: beat_valid, on a split leaf,
-# was clocked 165 ps after the beat counter and missed setup by 43.6 ps).
+# With JTOK_CLOCK_LEAF_BYPASS set, a leaf buffer whose registers have all
+# moved behind new buffers is taken out, and the new buffers hang on its
+# input net. Left in, it adds a stage and a wire to those registers only
+# (top-t16: beat_valid, on a split leaf, was clocked 165 ps after the beat
+# counter and missed setup by 43.6 ps). The tile's one split leaf is on
+# ring_clk, where tile-f14 met timing with the leaf buffer in place.
 proc jtok_bypass_leaf {net} {
   set driver [$net getFirstOutput]
   if {$driver == "NULL" || [llength [$net getBTerms]] > 0} {
@@ -224,7 +226,9 @@ foreach net $leaf_nets {
     incr leaf_buffers
   }
   incr split_leaves
-  incr bypassed [jtok_bypass_leaf $net]
+  if {[info exists ::env(JTOK_CLOCK_LEAF_BYPASS)]} {
+    incr bypassed [jtok_bypass_leaf $net]
+  }
 }
 utl::info FLW 959 "wide leaves: $split_leaves leaves split with $leaf_buffers buffers, $bypassed leaf buffers taken out"
 estimate_parasitics $jtok_clock_parasitics

@@ -137,6 +137,7 @@ export POST_GLOBAL_ROUTE_TCL = $(JTOK_ROOT)/flow/jtok/grt_repair.tcl
 export JTOK_CLOCK_LEAF_SPAN = 45
 export JTOK_CLOCK_LEAF_GROUP = 30
 export JTOK_CLOCK_LEAF_REACH = 40
+export JTOK_CLOCK_LEAF_BYPASS = 1
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(JTOK_ROOT)/flow/jtok/final_report.tcl
