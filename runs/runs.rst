@@ -501,6 +501,36 @@ macros left out.
      - 0
      - 3,604 (routed)
      - :doc:`tile_full`
+   * - tile-f15
+     - tile
+     - sign-off (PASS), a repeat of tile-f14
+     - +17.4
+     - 0
+     - +11.9 (fast)
+     - 0
+     - 0
+     - 3,604 (routed)
+     - :doc:`top_closure`
+   * - top-f15
+     - top
+     - global route (flow)
+     - +7.8
+     - 0
+     - -5.5 (fast)
+     - 0
+     - n/a
+     - n/a
+     - :doc:`top_closure`
+   * - top-f15
+     - top
+     - sign-off (OPEN: slack, electrical, record)
+     - -44.9
+     - -1.80
+     - -0.6 (fast)
+     - 0
+     - 0
+     - 7,492 (routed)
+     - :doc:`top_closure`
    * - release 1.0
      - both
      - sign-off and ``--release`` (tile PASS, top FAIL)
