@@ -81,7 +81,7 @@ for the top-f6 report (one register drove all 2,560 write-data inputs).
 | SLVT share of cells | at most 35% | 0% at both levels (`make vt-share`) | tile-f15, top-f15 |
 | Flops behind clock gates | at least 90% | tile 99.3%, top's own flops 91.0% (`make gating-final`) | tile-f15, top-f15 |
 | Static IR drop at 1.25 x full-load power | 2.1% top, 0.3% tile | top 1.393% VSS at the workload's power, 1.741% at 1.25 times (at `u_stage0.u_ram`), VDD 1.283% and 1.604%; tile 0.230%; block about 2.0% at 1.25 times (runs/jtok_f15_ir_vss.png) | top-f15, tile-f15 |
-| Idle and quarter-load standard-cell power | at most 15% and 40% of full load | idle 10.5%, quarter 33.4% of the block's 67.76 mW (`make power-ratios`); full load 123.97 mW with the SRAM estimate (doc/integration.rst) | top-f9r, tile-f10 |
+| Idle and quarter-load standard-cell power | at most 15% and 40% of full load | idle 9.6%, quarter 32.8% of the block's 66.92 mW of standard-cell power at full load (`make power-ratios`); full load 123.13 mW with the SRAM estimate (sign-off's power check) | top-f15, tile-f15 |
 | Scan shift through every chain | every chain shifts | final netlists: tile 5 chains and top 47 chains PASS | tile-f15, top-f15 |
 | Four-state reset check on netlists (`make fourstate-final`) | no control output unknown after reset | PASS on the final netlists of both levels, 700 checks | tile-f15, top-f15 |
 | Mutants caught (sign-off bars 85% and 70%) | pass | tile 90% and 95%; top 90% and 70% (14 of 20) | tile-f15; top-f15 |
@@ -106,8 +106,8 @@ coverage. Release 1.0 (cfb5a95) is recorded in runs/release.rst: its
 `make signoff` ran `make handoff`, whose check passed on all 24 views, and
 the three power figures of each level and of the block, with their
 activity, and the IR map come from the same databases
-(doc/integration.rst). CI passed on a clean clone of 7cdd341 (about 18
-minutes, beside a sign-off run).
+(doc/integration.rst). CI passed on a clean clone of 2075f7b (12
+minutes, beside the ECO run of top-f15).
 
 Open, in the order they block sign-off:
 
