@@ -531,6 +531,16 @@ macros left out.
      - 0
      - 7,492 (routed)
      - :doc:`top_closure`
+   * - top-f15e
+     - top
+     - ECO, stopped in detailed routing (DRT-1231, three restarts)
+     - +10.1 (ECO estimate)
+     - 0 (ECO estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`top_closure`
    * - release 1.0
      - both
      - sign-off and ``--release`` (tile PASS, top FAIL)

@@ -48,9 +48,11 @@ both levels), whose records landed in c30789e and later:
   top-t16, now meets timing: its launch register sat on a split clock leaf
   that kept its leaf buffer (runs/top_closure.rst, "Clock causes of
   top-t16's setup misses").
-- top-f15e, the ECO stage on top-f15 (`make flow-jtok-eco`), was running
-  when these records were written; see the last section of
-  runs/top_closure.rst.
+- top-f15e, the ECO stage on top-f15 (`make flow-jtok-eco`): its repairs
+  cleared the slews and hold and read setup +10.1 ps on estimates, but its
+  detailed routing stopped three times with DRT-1231 on scan pins that it
+  had not touched, and the run was stopped unrouted (runs/top_closure.rst,
+  last section).
 
 Release 1.0 is commit cfb5a95: from a clean clone at that commit, `make
 signoff` gave SIGNOFF PASS for the tile (tile-f10) and SIGNOFF OPEN for the
@@ -123,8 +125,10 @@ Open, in the order they block sign-off:
 - Hold (top-f15): -0.6 ps at two `in_valid` endpoints.
 - Flat timing (top-f15 with tile-f15): the same setup and hold misses in
   func mode; shift mode passes.
-- The ECO stage on top-f15 (top-f15e) and its own sign-off
-  (signoff/jtok_eco.toml) are not part of `make signoff`.
+- The ECO stage does not route on top-f15 (top-f15e, DRT-1231 on pins it
+  did not touch). Routing the whole top again from the guides after such a
+  stop is the next change to flow/jtok/eco.tcl. The ECO and its own
+  sign-off (signoff/jtok_eco.toml) are not part of `make signoff`.
 - No region or guide for the splitter, dealer and merge is in use.
 
 ## Tools
