@@ -21,8 +21,8 @@ resets), [doc/units.rst](doc/units.rst) (internal interfaces),
 
 ## Status
 
-The design is **not signed off**. The tile is: tile-f15 gives SIGNOFF PASS
-(28 passed). The top, rebuilt from synthesis on the tile's views (top-f15),
+The design is **not signed off**. The tile level gives SIGNOFF PASS
+(tile-f15, 28 passed). The top, rebuilt from synthesis on the tile's views (top-f15),
 gives SIGNOFF OPEN with 27 checks passed and three open: slack (setup
 -44.9 ps in the merge realigner, hold -0.6 ps at two `in_valid`
 endpoints), electrical (14 slew misses at the slow corner, one at a tile
@@ -49,7 +49,8 @@ both levels), whose records landed in c30789e and later:
   that kept its leaf buffer (runs/top_closure.rst, "Clock causes of
   top-t16's setup misses").
 - top-f15e, the ECO stage on top-f15 (`make flow-jtok-eco`): its repairs
-  cleared the slews and hold and read setup +10.1 ps on estimates, but its
+  took on 29 slew and 13 hold violations and read setup +10.1 ps, all on
+  the extracted parasitics with changed nets estimated, but its
   detailed routing stopped three times with DRT-1231 on scan pins that it
   had not touched, and the run was stopped unrouted (runs/top_closure.rst,
   last section).
