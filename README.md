@@ -119,8 +119,10 @@ Open, in the order they block sign-off:
   the bank entries' gated branch and the rows' gated branches, and the
   global-route estimate still reads these paths about 45 ps fast at 1.5
   times the resistance, so the repair after global routing saw them as
-  met. A tighter balance of the gated branches, or a register stage in the
-  crossbar (an RTL change), are the remaining fixes.
+  met. The tree stage's estimate predicts the routed gate means within
+  about 6 ps, so a finer delay step in the gate balance (now half a
+  23 ps stage) is the next fix; a register stage in the crossbar (an RTL
+  change) is the other.
 - Slew (top-f15): 14 pins over at the slow corner (up to 346 ps) and one
   tile feed pin at the typical corner (61.2 ps against 60).
 - Hold (top-f15): -0.6 ps at two `in_valid` endpoints.
