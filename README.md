@@ -109,8 +109,8 @@ coverage. Release 1.0 (cfb5a95) is recorded in runs/release.rst: its
 `make signoff` ran `make handoff`, whose check passed on all 24 views, and
 the three power figures of each level and of the block, with their
 activity, and the IR map come from the same databases
-(doc/integration.rst). CI passed on a clean clone of 2075f7b (12
-minutes, beside the ECO run of top-f15).
+(doc/integration.rst). CI passed on a clean clone of 791b56e (9
+minutes).
 
 Open, in the order they block sign-off:
 
