@@ -1,7 +1,7 @@
 # ECO on the routed top
 # The last slew, setup and hold misses are repaired on the routed database
-# with its extracted parasitics, and only the nets that the repairs touch
-# are routed again. Floorplan and grid faults are not handled here.
+# with its extracted parasitics, and the top is routed again from the
+# kept guides. Floorplan and grid faults are not handled here.
 source $::env(SCRIPTS_DIR)/load.tcl
 set eco_results $::env(RESULTS_DIR)
 set ::env(RESULTS_DIR) $::env(ECO_SOURCE_DIR)
@@ -38,11 +38,12 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing -setup -setup_margin 10 -verbose
+# The margin covers the change of every route in the full detailed route.
+repair_timing -setup -setup_margin 20 -verbose
 repair_timing -hold -hold_margin 8 -verbose
 
 # Only new and resized cells are legalized. The others are locked, so that
-# their nets keep their routes.
+# the guides of their nets stay valid.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -58,8 +59,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Every net on a new, resized or moved instance loses its wires, so that
-# the router takes it again from new guides.
+# nets on new, resized or moved instances
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -73,49 +73,25 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set rerouted 0
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rerouted
-  }
-}
-utl::info FLW 940 "ECO: [dict size $touched] nets touched, $rerouted wires removed"
+utl::info FLW 940 "ECO: [dict size $touched] nets touched"
 global_route -end_incremental
 
 write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
 
-# The router can stop with DRT-1231 on a pin that the ECO did not touch,
-# whose access points the kept wires of its neighbours now block. That
-# pin's nets lose their wires too, and the routing starts again.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} {
-    break
+# The router is given the whole top again, from the kept guides. With the
+# untouched wires kept, top-f15e stopped three times on DRT-1231 at scan
+# pins that the ECO did not touch, and each attempt took as long as a full
+# route.
+set released 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr released
   }
-  set blocked [regexp -all -inline {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $route_log]
-  if {$blocked eq "" || $attempt >= 5} {
-    error "ECO routing stopped in attempt $attempt: $message"
-  }
-  set released 0
-  foreach {line inst_name} $blocked {
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      error "ECO routing: no instance $inst_name"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr released
-      }
-    }
-  }
-  utl::info FLW 980 "ECO routing attempt $attempt stopped on [expr {[llength $blocked] / 2}] pins without access, $released wires removed"
 }
+utl::info FLW 941 "ECO: $released wires removed for the full detailed route"
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+  -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
 
 filler_placement $::env(FILL_CELLS)
 global_connect
