@@ -6,6 +6,7 @@ SIGNOFF ?= signoff
 THREADS ?= 8
 
 -include flow/flow.mk
+-include flow/final.mk
 -include tests/bench.mk
 -include tests/scan.mk
 -include tests/fourstate_final.mk
@@ -113,10 +114,11 @@ ci: test
 SIGNOFF_JOBS ?= 8
 OWN_CHECKS := scan-shift-tile scan-shift-top fourstate-final flat-timing power-ratios vt-share gating-final ir-picture
 
-.PHONY: signoff signoff-tile signoff-top own-checks gating-final
+.PHONY: signoff signoff-tile signoff-top signoff-top-base own-checks gating-final
 # The hand-off takes each level's SPEF from its sign-off run, so it follows
-# them.
-signoff: flow-jtok-finish
+# them. The top is signed on its ECO's database (signoff/jtok_eco.toml),
+# whose frozen check compares it with the routed base variant.
+signoff: flow-final
 	$(MAKE) signoff-tile; tile=$$?; \
 	$(MAKE) signoff-top; top=$$?; \
 	$(MAKE) handoff; handoff=$$?; \
@@ -127,14 +129,18 @@ signoff-tile:
 	$(SIGNOFF) run signoff/jtok_tile.toml -j $(SIGNOFF_JOBS)
 
 signoff-top:
+	$(SIGNOFF) run signoff/$(TOP_SIGNOFF_NAME).toml -j $(SIGNOFF_JOBS)
+
+# the routed top before its ECO
+signoff-top-base:
 	$(SIGNOFF) run signoff/jtok.toml -j $(SIGNOFF_JOBS)
 
 own-checks:
 	failed=0; for check in $(OWN_CHECKS); do $(MAKE) $$check || failed=1; done; test $$failed -eq 0
 
 gating-final:
-	PLACED_ODB=$(call flow_results,jtok_tile)/6_final.odb openroad -no_init -exit -threads 1 flow/check_gating.tcl
-	PLACED_ODB=$(call flow_results,jtok)/6_final.odb openroad -no_init -exit -threads 1 flow/check_gating.tcl
+	PLACED_ODB=$(TILE_FINAL)/6_final.odb openroad -no_init -exit -threads 1 flow/check_gating.tcl
+	PLACED_ODB=$(TOP_FINAL)/6_final.odb openroad -no_init -exit -threads 1 flow/check_gating.tcl
 
 # pin order tables of doc/integration.rst, generated from the pin script
 .PHONY: pin-tables

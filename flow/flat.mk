@@ -1,10 +1,10 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLAT_DIR ?= build/flat
 FLAT_SESSIONS ?= func_slow func_fast shift_slow shift_fast
-FLAT_TILE_NETLIST ?= build/flow/jtok_tile/results/asap7/jtok_tile/base/6_final.v
-FLAT_TILE_SPEF ?= build/flow/jtok_tile/results/asap7/jtok_tile/base/6_final.spef
-FLAT_TOP_NETLIST ?= build/flow/jtok/results/asap7/jtok/base/6_final.v
-FLAT_TOP_SPEF ?= build/flow/jtok/results/asap7/jtok/base/6_final.spef
+FLAT_TILE_NETLIST ?= $(TILE_FINAL)/6_final.v
+FLAT_TILE_SPEF ?= $(TILE_FINAL)/6_final.spef
+FLAT_TOP_NETLIST ?= $(TOP_FINAL)/6_final.v
+FLAT_TOP_SPEF ?= $(TOP_FINAL)/6_final.spef
 FLAT_SDC_func ?= constraints/jtok_func.sdc
 FLAT_SDC_shift ?= constraints/jtok_shift.sdc
 

@@ -12,13 +12,11 @@ $(POWER_DIR):
 # runs, the tile first, because the top counts its tiles at the tile's power
 # for the same run.
 power-ratios: | $(POWER_DIR)
-	$(PYTHON) flow/power_ratio.py --out $(POWER_DIR) --jobs 2 $(POWER_RATIO_ARGS)
+	$(PYTHON) flow/power_ratio.py --out $(POWER_DIR) --jobs 2 --top-config $(TOP_SIGNOFF_NAME) $(POWER_RATIO_ARGS)
 
 # threshold flavours and utilization of the final databases
-VT_VARIANT ?= base
-vt_odb = build/flow/$(1)/results/asap7/$(1)/$(VT_VARIANT)/6_final.odb
-VT_TILE_ODB ?= $(call vt_odb,jtok_tile)
-VT_TOP_ODB ?= $(call vt_odb,jtok)
+VT_TILE_ODB ?= $(TILE_FINAL)/6_final.odb
+VT_TOP_ODB ?= $(TOP_FINAL)/6_final.odb
 
 # $(1) level, $(2) database
 vt_run = VT_ODB=$(2) openroad -no_init -no_splash -exit -threads 1 flow/vt_share.tcl > $(POWER_DIR)/vt_$(1).log 2>&1
@@ -32,7 +30,7 @@ vt-share: | $(POWER_DIR)
 
 # A copy of a database with every LVT and RVT cell swapped to its SLVT twin
 # must fail vt-share.
-VT_BAD_SOURCE ?= $(call vt_odb,jtok_tile)
+VT_BAD_SOURCE ?= $(VT_TILE_ODB)
 VT_BAD_ODB := $(POWER_DIR)/vt_bad.odb
 SLVT_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
@@ -61,7 +59,7 @@ vt-share-bad: | $(POWER_DIR)
 # IR map of each rail from a sign-off run
 # IR_SUPPLY is the supply of the corner that the run's power check used, the
 # typical one (0.7 V) unless [power] corner names another.
-IR_RUN ?= build/signoff/jtok
+IR_RUN ?= build/signoff/$(TOP_SIGNOFF_NAME)
 IR_SUPPLY ?= 0.7
 
 ir-picture: | $(POWER_DIR)

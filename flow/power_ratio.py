@@ -9,10 +9,10 @@ RUNS = ("workload", "idle", "quarter")
 TILES = 8
 
 
-def write_config(path, level, run, tile_mw=None):
+def write_config(path, level, config, run, tile_mw=None):
     lines = [
         "# written by flow/power_ratio.py",
-        f'include = "signoff/{level}.toml"',
+        f'include = "signoff/{config}.toml"',
         f'name = "{level}-{run}"',
         "",
         "[power]",
@@ -70,6 +70,7 @@ def main():
     parser.add_argument("--no-run", action="store_true", help="read the run folders that exist")
     parser.add_argument("--run-levels", nargs="+", default=["jtok_tile", "jtok"],
                         help="levels whose power runs are made; the others' run folders are read as they are")
+    parser.add_argument("--top-config", default="jtok", help="the sign-off configuration of the top's final database")
     options = parser.parse_args()
 
     out = Path(options.out)
@@ -90,7 +91,10 @@ def main():
                 continue
             if log and level in options.run_levels:
                 config = out / f"{name}.toml"
-                write_config(config, level, run, tile["power_mw"] if level == "jtok" else None)
+                if level == "jtok":
+                    write_config(config, level, options.top_config, run, tile["power_mw"])
+                else:
+                    write_config(config, level, level, run)
                 signoff_run(config, folder, options.jobs, log)
             found, reason = power_figures(folder)
             if found is None:

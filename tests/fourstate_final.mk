@@ -1,7 +1,7 @@
 # make fourstate-final FOURSTATE_TOP_DB=build/flow/jtok/results/asap7/jtok/base/4_cts.odb
 FOURSTATE_FINAL_DIR := build/fourstate_final
-FOURSTATE_TILE_DB ?= build/flow/jtok_tile/results/asap7/jtok_tile/base/6_final.odb
-FOURSTATE_TOP_DB ?= build/flow/jtok/results/asap7/jtok/base/6_final.odb
+FOURSTATE_TILE_DB ?= $(TILE_FINAL)/6_final.odb
+FOURSTATE_TOP_DB ?= $(TOP_FINAL)/6_final.odb
 FOURSTATE_BAD_REGISTER ?= u_core_reset.stage1
 FLOW_HOME ?= /opt/orfs/flow
 

@@ -1,7 +1,7 @@
 # make scan-shift-tile SCAN_TILE_DB=build/flow/jtok_tile/results/asap7/jtok_tile/base/3_place.odb
 SCAN_DIR ?= build/scan
-SCAN_TILE_DB ?= build/flow/jtok_tile/results/asap7/jtok_tile/base/6_final.odb
-SCAN_TOP_DB ?= build/flow/jtok/results/asap7/jtok/base/6_final.odb
+SCAN_TILE_DB ?= $(TILE_FINAL)/6_final.odb
+SCAN_TOP_DB ?= $(TOP_FINAL)/6_final.odb
 SCAN_BROKEN_CHAIN ?= 1
 SCAN_THREADS ?= 2
 SCAN_SEED ?= 1

@@ -78,20 +78,91 @@ global_route -end_incremental
 
 write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
 
-# The router is given the whole top again, from the kept guides. With the
-# untouched wires kept, top-f15e stopped three times on DRT-1231 at scan
-# pins that the ECO did not touch, and each attempt took as long as a full
-# route.
-set released 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr released
+# The first round gives the router the whole top again, from the kept
+# guides. With the untouched wires kept, top-f15e stopped three times on
+# DRT-1231 at scan pins that the ECO did not touch, and each attempt took as
+# long as a full route. A later round (ECO_ROUTE = kept) keeps every wire
+# but those of the touched nets and of the cells beside each changed one,
+# since the full route of top-f15e2 moved untouched paths by up to 35 ps.
+proc release_wires {nets} {
+  set released 0
+  foreach net $nets {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr released
+    }
   }
+  return $released
 }
-utl::info FLW 941 "ECO: $released wires removed for the full detailed route"
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-  -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
+
+proc neighbour_nets {block insts} {
+  set micron [$block getDbUnitsPerMicron]
+  set reach_x [expr {2 * $micron}]
+  set reach_y [expr {$micron * 3 / 10}]
+  set boxes {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $reach_x}] [expr {[$box yMin] - $reach_y}] \
+      [expr {[$box xMax] + $reach_x}] [expr {[$box yMax] + $reach_y}]]
+  }
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach area $boxes {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL"} {
+            dict set nets [$net getName] $net
+          }
+        }
+        break
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+  -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5]
+if {[env_var_equals ECO_ROUTE kept]} {
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [placement_key $inst]} {
+      lappend changed $inst
+    }
+  }
+  set released [release_wires [concat [dict values $touched] [neighbour_nets $block $changed]]]
+  utl::info FLW 942 "ECO: [llength $changed] cells changed, $released wires removed around them"
+
+  # A pin left without access points loses the wires around its cell too.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set blocked {}
+    foreach {line inst_name} [regexp -all -inline {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $route_log] {
+      set inst [$block findInst $inst_name]
+      if {$inst ne "NULL"} {
+        lappend blocked $inst
+      }
+    }
+    if {$blocked eq "" || $attempt >= 3} {
+      error "ECO routing stopped in attempt $attempt: $message"
+    }
+    set released [release_wires [neighbour_nets $block $blocked]]
+    utl::info FLW 980 "ECO routing attempt $attempt stopped on [llength $blocked] pins without access, $released wires removed"
+  }
+} else {
+  set released [release_wires [$block getNets]]
+  utl::info FLW 941 "ECO: $released wires removed for the full detailed route"
+  detailed_route {*}$route_args
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
