@@ -10,9 +10,10 @@ the block can be timed and checked hierarchically.
 The dealer's feed bus reaches the tiles through a register stage halfway up
 the spine (``u_feed_stage``), so every ``feed_*`` signal arrives at a tile one
 cycle after the dealer drives it. The stage adds one cycle between an input
-beat and its entries at the output, and changes no port. The layout,
-power and hand-off figures below come from the routed top top-f9r on
-tile-f10. Every figure names its run.
+beat and its entries at the output, and changes no port. The power, IR
+and hand-off figures below come from the top's final database, top-f15e3
+(the second round of its ECO on the routed top-f15), on tile-f15. Every
+figure names its run.
 
 Outline and placement
 ---------------------
@@ -420,8 +421,8 @@ core, so chip signals must route around the block.
 Power figures
 -------------
 
-The figures come from ``make power-ratios`` on top-f9r with tile-f10
-(``build/power/summary.txt``). Each is sign-off's power check on the routed
+The figures come from ``make power-ratios`` on top-f15e3 with tile-f15
+(``build/power/summary.txt``, commit b3e146c). Each is sign-off's power check on the routed
 database with the activity of one bench run, in mW. The top counts each tile
 at the tile's own power for the same run. The ``jtok`` columns give the top's
 own cells and its ten SRAMs, and the SRAM power is what remains of the top's
@@ -441,35 +442,35 @@ macro power after the eight tiles. The block is the top with its eight tiles.
      - Block SRAMs
      - Block total
    * - Full load
-     - 5.016
+     - 4.916
      - none
-     - 5.016
-     - 27.634
-     - 56.210
-     - 83.844
-     - 67.759
-     - 56.210
-     - 123.969
+     - 4.916
+     - 27.611
+     - 56.206
+     - 83.817
+     - 66.935
+     - 56.206
+     - 123.145
    * - Quarter load
-     - 1.515
+     - 1.489
      - none
-     - 1.515
-     - 10.534
-     - 45.019
-     - 55.553
-     - 22.658
-     - 45.019
-     - 67.677
+     - 1.489
+     - 10.012
+     - 45.021
+     - 55.033
+     - 21.926
+     - 45.021
+     - 66.945
    * - Idle
-     - 0.324
+     - 0.322
      - none
-     - 0.324
-     - 4.496
-     - 41.289
-     - 45.785
-     - 7.088
-     - 41.289
-     - 48.377
+     - 0.322
+     - 3.863
+     - 41.291
+     - 45.154
+     - 6.440
+     - 41.291
+     - 47.729
 
 .. list-table:: Activity of the power figures
    :header-rows: 1
@@ -483,32 +484,32 @@ macro power after the eight tiles. The block is the top with its eight tiles.
    * - Full load
      - ``+test=workload``, input at 32 bytes per cycle
      - 413 to 33,213
-     - 100% of 82,010 (tile), 100% of 192,099 (top)
+     - 100% of 82,971 (tile), 100% of 186,555 (top)
      - typical (TT, 0.7 V), functional mode
-     - top-f9r, tile-f10
+     - top-f15e3, tile-f15
    * - Quarter load
      - ``+test=quarter``, input offered in a quarter of the cycles (8 GB/s)
      - 413 to 8,602
      - as above
      - as above
-     - top-f9r, tile-f10
+     - top-f15e3, tile-f15
    * - Idle
      - ``+test=idle``, clocks running, no input
      - 513 to 4,512.5
      - as above
      - as above
-     - top-f9r, tile-f10
+     - top-f15e3, tile-f15
 
 The activity comes from a simulation without cell delays, so glitch power is
-left out. The block's standard cells draw 10.5% of full load when idle and
-33.4% at quarter load.
+left out. The block's standard cells draw 9.6% of full load when idle and
+32.8% at quarter load.
 
-The full-load IR map of top-f9r (``make ir-picture``, committed as
-runs/jtok_ir_vss.png) shows a worst drop of 1.283% on ``VDD`` at
-``u_stage1.u_ram`` and 1.399% on ``VSS`` at ``u_stage0.u_ram`` at the
-workload's power, 1.604% and 1.749% at 1.25 times that power, against the
-top's share of 2.1%. The tile's own drop is 0.206% at the workload's power
-(tile-f10), 0.26% at 1.25 times, so the block reads about 1.9% on ``VDD``
+The full-load IR map of top-f15e3 (``make ir-picture``, committed as
+runs/jtok_f15e3_ir_vss.png) shows a worst drop of 1.283% on ``VDD`` at
+``u_stage1.u_ram`` and 1.393% on ``VSS`` at ``u_stage0.u_ram`` at the
+workload's power, 1.604% and 1.741% at 1.25 times that power, against the
+top's share of 2.1%. The tile's own drop is 0.230% at the workload's power
+(tile-f15), 0.29% at 1.25 times, so the block reads about 1.9% on ``VDD``
 and 2.0% on ``VSS`` at 1.25 times the power, against 3%. The worst points
 lie at the staging SRAMs, whose 4 mW each is an estimate.
 
@@ -545,8 +546,8 @@ on neither.
 Hand-off views
 --------------
 
-``make handoff`` builds both levels to GDS and collects the views in
-``build/handoff``. ``flow/handoff_check.sh build/handoff`` fails and names
+``make handoff`` builds both levels to GDS, with the top's two ECO rounds,
+and collects the views of the final databases in ``build/handoff``. ``flow/handoff_check.sh build/handoff`` fails and names
 every view below that is missing or empty.
 
 .. list-table::
@@ -560,7 +561,7 @@ every view below that is missing or empty.
    * - GDS
      - ``jtok_tile/jtok_tile.gds``
      - ``jtok/jtok.gds``, with the routed tile merged
-     - ``make flow-jtok_tile-finish`` and ``make flow-jtok-finish`` (``6_final.gds``)
+     - ``make flow-jtok_tile-finish`` and ``make flow-jtok-eco2`` (``6_final.gds``)
    * - LEF abstract
      - ``jtok_tile/jtok_tile.lef``
      - ``jtok/jtok.lef``
@@ -572,7 +573,7 @@ every view below that is missing or empty.
    * - Netlist without power pins
      - ``jtok_tile/jtok_tile.v``
      - ``jtok/jtok.v``
-     - ``make flow-LEVEL-finish`` (``6_final.v``)
+     - ``make flow-jtok_tile-finish`` and ``make flow-jtok-eco2`` (``6_final.v``)
    * - Netlist with power pins
      - ``jtok_tile/jtok_tile_pg.v``
      - ``jtok/jtok_pg.v``
@@ -580,7 +581,7 @@ every view below that is missing or empty.
    * - SPEF, slow, typical and fast
      - ``jtok_tile/jtok_tile_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - ``jtok/jtok_slow.spef``, ``_typical.spef``, ``_fast.spef``
-     - each level's sign-off run (``build/signoff/LEVEL/parasitics/SS.spef``, ``TT.spef``, ``FF.spef``)
+     - each level's sign-off run (``build/signoff/jtok_tile/`` and ``build/signoff/jtok_eco2/``, ``parasitics/SS.spef``, ``TT.spef``, ``FF.spef``)
    * - SDC, functional and shift
      - ``jtok_tile/jtok_tile_func.sdc``, ``_shift.sdc``
      - ``jtok/jtok_func.sdc``, ``_shift.sdc``
@@ -591,32 +592,34 @@ the functional constraints. The top's GDS holds the kit's empty stub for
 every SRAM. The PDK's extraction rules have a single RC corner, so
 the three SPEF files of a level carry the same parasitics. The mode SDCs
 source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, so they read only
-where the sign-off command is installed. ``make handoff`` ran on top-f9r
-and tile-f10 (commit 9aba90d) and ``flow/handoff_check.sh`` passed on all
-24 views.
+where the sign-off command is installed. ``make handoff`` ran on top-f15e3
+and tile-f15 (commit b3e146c) and ``flow/handoff_check.sh`` passed on all
+24 views. Release 1.0 holds the views of top-f9r and tile-f10.
 
 Known limits
 ------------
 
-- The block is not signed off. The tile is: tile-f10 gives SIGNOFF PASS
-  (27 checks, runs/tile_full.rst). The top, top-f9r on tile-f10's views,
-  gives SIGNOFF OPEN with 26 checks passed and slack, clocks and
-  electrical open: setup -77.9 ps at the slow corner (595 endpoints,
-  mostly in the merge's realigner), hold -12.6 ps at the fast corner (57
-  endpoints, the tiles' ``tape_claim_buf`` into ``u_tapeN.buf_free``), 138
-  slew misses at the slow corner and 9 at the tiles' feed pins at the
-  fast corner, and clock slew of 91.5 ps at 24 of 6,648 clock pins. Each
-  miss stands in ``signoff/pending`` with its figure (runs/top_closure.rst).
-- Flat timing across both levels (``make flat-timing``) fails on top-f9r:
-  setup -77.9 ps, hold -32.3 ps at the slow and -65.5 ps at the fast
-  corner. The worst hold paths run from the tiles' write-queue registers
-  to the tape SRAMs' write data. In release 1.0 the tile's fast Liberty
-  view gives these outputs a single clock-to-output arc 176 ps above the
+- The block is not signed off. The tile is: tile-f15 gives SIGNOFF PASS
+  (28 checks, runs/tile_full.rst). The top's final database, top-f15e3,
+  signed by ``signoff/jtok_eco2.toml``, passes 28 checks, with slack,
+  electrical and record open: setup -18.0 ps at the slow corner at one
+  endpoint (``u_splitter.beats_accepted[31]``, a statistics counter), and
+  two tile feed pins over the tile's 60 ps input slew at the slow corner
+  (77.9 ps at ``u_tile2/feed_data[153]`` and 63.8 ps at
+  ``u_tile4/feed_end``). Each miss stands in ``signoff/pending`` with its
+  figure (runs/top_closure.rst).
+- Flat timing across both levels (``make flat-timing``) fails on
+  top-f15e3 with tile-f15 in func mode: the same setup miss at the slow
+  corner, and hold -0.1 ps at the fast corner from ``in_valid`` to
+  ``u_splitter.windows[3]``, which the top's own sign-off reads at
+  +0.2 ps. No path across a tile boundary misses. In release 1.0 (top-f9r
+  on tile-f10) the worst hold paths ran from the tiles' write-queue
+  registers to the tape SRAMs' write data, and the tile's fast Liberty
+  view gave those outputs a single clock-to-output arc 176 ps above the
   shortest path, because ``write_timing_model`` keeps only the latest
-  path, so a top timed on the views alone does not see them. Views
-  written since commit 1346f03 give each output of the fast view its
-  earliest path. With release 1.0, time the block flat, or with the
-  tile's netlist and SPEF, for hold on ``tape_wr_*``.
+  path. Views written since commit 1346f03 give each output of the fast
+  view its earliest path. With release 1.0, time the block flat, or with
+  the tile's netlist and SPEF, for hold on ``tape_wr_*``.
 - The top's gated clock branches spread by about 110 ps at the slow corner
   after the tree builder (register means of 907 to 1,014 ps behind the
   103 gates on ``clk`` that no other gate feeds, top-f7).

@@ -541,6 +541,26 @@ macros left out.
      - n/a
      - n/a
      - :doc:`top_closure`
+   * - top-f15e2
+     - top
+     - ECO round 1 (full route), sign-off (FAIL: slack, electrical, record)
+     - -14.1
+     - -0.12
+     - +2.2 (fast)
+     - 0
+     - 0
+     - 7,496.1 (routed)
+     - :doc:`top_closure`
+   * - top-f15e3
+     - top
+     - ECO round 2 (routes kept), sign-off (FAIL: slack, electrical, record)
+     - -18.0
+     - -0.02
+     - +0.2 (fast)
+     - 0
+     - 0
+     - 7,497.4 (routed)
+     - :doc:`top_closure`
    * - release 1.0
      - both
      - sign-off and ``--release`` (tile PASS, top FAIL)
