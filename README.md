@@ -128,7 +128,9 @@ Open, in the order they block sign-off:
   the logic, and its pin swaps on that chain were misjudged. The next
   steps are an ECO round without pin swaps (`repair_timing
   -skip_pin_swap`) and, at the cause, that leaf's place in the clock tree
-  or a shorter increment in the counter.
+  or a synthesis that keeps the count enable out of the carry logic (the
+  RTL's carries are a few levels deep, but synthesis folded the enable
+  into an OR chain).
 - Slew (top-f15e3): two tile feed pins over 60 ps at the slow corner
   (77.9 and 63.8 ps), on nets that the second round routed again beside
   its changed cells.
