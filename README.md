@@ -115,7 +115,7 @@ coverage. Release 1.0 (cfb5a95) is recorded in runs/release.rst: its
 `make signoff` ran `make handoff`, whose check passed on all 24 views, and
 the three power figures of each level and of the block, with their
 activity, and the IR map come from the same databases
-(doc/integration.rst). CI passed on a clean clone of 791b56e (9
+(doc/integration.rst). CI passed on a clean clone of 28ee79d (10
 minutes).
 
 Open, in the order they block sign-off:
@@ -125,9 +125,10 @@ Open, in the order they block sign-off:
   left. Its launch register's clock leaf is fed through 36 ps of wire with
   117 ps of slew, 136 ps after the capture register's, and its data path
   is a chain of eleven OR gates. The ECO may not change the clock tree or
-  the logic, and its pin swaps on that chain were misjudged. The next
-  steps are an ECO round without pin swaps (`repair_timing
-  -skip_pin_swap`) and, at the cause, that leaf's place in the clock tree
+  the logic, and its pin swaps on that chain were misjudged. A probe of a
+  third round on top-f15e3 without pin swaps or buffering left the path
+  at -18.0 ps, and with buffering it stopped on stale guides (RSZ-0074),
+  so the fix lies at the cause: that leaf's place in the clock tree
   or a synthesis that keeps the count enable out of the carry logic (the
   RTL's carries are a few levels deep, but synthesis folded the enable
   into an OR chain).
