@@ -39,15 +39,45 @@ $(eval $(call flow_eco,jtok_tile,eco,flow-jtok_tile-finish,base,full))
 $(eval $(call flow_eco,jtok,eco,flow-jtok-finish,base,full))
 $(eval $(call flow_eco,jtok,eco2,flow-jtok-eco,eco,kept))
 
+# The third round at the top (variant eco3, flow/jtok/eco_vt.tcl) swaps
+# cells between threshold-voltage flavours on the second round's database,
+# which moves no wire, and routes again only the nets of a driver that it
+# sizes up. It needs the SLVT views, and its margins are in ps: its session
+# holds both corners, which read the worst hold path 1.9 ps above sign-off's
+# one-corner run, hence 5 ps for hold. It is redone
+# when its script, its settings or the second round change.
+ECO_VT_ARGS := ASAP7_USE_VT='LVT RVT SLVT' ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5
+eco_vt_hash = { echo eco3 $(ECO_VT_ARGS); cat flow/jtok/eco_vt.tcl build/flow/jtok/stamps/eco2; } | sha1sum | cut -d' ' -f1
+
+.PHONY: flow-jtok-eco3 flow-jtok-redo-eco3
+flow-jtok-eco3: flow-jtok-eco2
+	hash=$$($(eco_vt_hash)); \
+	if test -s $(call flow_results,jtok,eco3)/6_final.gds && test "$$hash" = "$$(cat $(call eco_stamp,jtok,eco3) 2>/dev/null)"; then \
+	  echo "flow-jtok-eco3: up to date"; \
+	else \
+	  rm -f $(call eco_stamp,jtok,eco3); \
+	  $(MAKE) --no-print-directory flow-jtok-redo-eco3 && echo "$$hash" > $(call eco_stamp,jtok,eco3); \
+	fi
+
+flow-jtok-redo-eco3: flow-jtok-eco2
+	$(call flow_clean,jtok,eco3)
+	mkdir -p $(call flow_results,jtok,eco3)
+	$(call flow_make,jtok,eco3) $(ECO_VT_ARGS) run RUN_SCRIPT=$(CURDIR)/flow/jtok/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_SOURCE_DIR=$(CURDIR)/$(call flow_results,jtok,eco2)
+	$(call flow_make,jtok,eco3) $(ECO_VT_ARGS) do-6_report $(CURDIR)/build/flow/jtok/objects/asap7/jtok/eco3/klayout.lyt
+	$(call flow_make,jtok,eco3) $(ECO_VT_ARGS) do-gds-merged
+	cp $(call flow_results,jtok,eco3)/6_1_merged.gds $(call flow_results,jtok,eco3)/6_final.gds
+	cp $(call flow_results,jtok,eco3)/6_1_fill.sdc $(call flow_results,jtok,eco3)/6_final.sdc
+
 # final databases
-# The tile's is its base variant. The top's is its second ECO round, signed
-# by signoff/jtok_eco2.toml, and the hand-off and the own checks read it.
+# The tile's is its base variant. The top's is its third ECO round, signed
+# by signoff/jtok_eco3.toml, and the hand-off and the own checks read it.
 TILE_FINAL := $(call flow_results,jtok_tile)
-TOP_FINAL := $(call flow_results,jtok,eco2)
-TOP_SIGNOFF_NAME := jtok_eco2
+TOP_FINAL := $(call flow_results,jtok,eco3)
+TOP_SIGNOFF_NAME := jtok_eco3
 
 .PHONY: flow-final
-flow-final: flow-jtok-eco2
+flow-final: flow-jtok-eco3
 
 # hand-off
 # Each level's GDS, netlists with and without supply pins, SPEF, LEF,
@@ -106,4 +136,4 @@ pictures:
 	QT_QPA_PLATFORM=offscreen klayout -b -r flow/picture.py \
 	  -rd source=build/flow/jtok_tile/reports/asap7/jtok_tile/base/final_all.webp.png -rd target=runs/jtok_tile_route.png
 	QT_QPA_PLATFORM=offscreen klayout -b -r flow/picture.py \
-	  -rd source=build/flow/jtok/reports/asap7/jtok/eco2/final_all.webp.png -rd target=runs/jtok_route.png
+	  -rd source=build/flow/jtok/reports/asap7/jtok/eco3/final_all.webp.png -rd target=runs/jtok_route.png
