@@ -116,8 +116,9 @@ OWN_CHECKS := scan-shift-tile scan-shift-top fourstate-final flat-timing power-r
 
 .PHONY: signoff signoff-tile signoff-top signoff-top-base own-checks gating-final
 # The hand-off takes each level's SPEF from its sign-off run, so it follows
-# them. The top is signed on its ECO's database (signoff/jtok_eco.toml),
-# whose frozen check compares it with the routed base variant.
+# them. The top is signed on its last ECO round's database
+# (signoff/$(TOP_SIGNOFF_NAME).toml), whose frozen check compares it with
+# the round before; each round's own configuration does the same in turn.
 signoff: flow-final
 	$(MAKE) signoff-tile; tile=$$?; \
 	$(MAKE) signoff-top; top=$$?; \

@@ -11,8 +11,8 @@ The dealer's feed bus reaches the tiles through a register stage halfway up
 the spine (``u_feed_stage``), so every ``feed_*`` signal arrives at a tile one
 cycle after the dealer drives it. The stage adds one cycle between an input
 beat and its entries at the output, and changes no port. The power, IR
-and hand-off figures below come from the top's final database, top-f15e3
-(the second round of its ECO on the routed top-f15), on tile-f15. Every
+and hand-off figures below come from the top's final database, top-f15e4
+(the third round of its ECO on the routed top-f15), on tile-f15. Every
 figure names its run.
 
 Outline and placement
@@ -421,8 +421,8 @@ core, so chip signals must route around the block.
 Power figures
 -------------
 
-The figures come from ``make power-ratios`` on top-f15e3 with tile-f15
-(``build/power/summary.txt``, commit b3e146c). Each is sign-off's power check on the routed
+The figures come from ``make power-ratios`` on top-f15e4 with tile-f15
+(``build/power/summary.txt``, commit 1cb7c8c). Each is sign-off's power check on the routed
 database with the activity of one bench run, in mW. The top counts each tile
 at the tile's own power for the same run. The ``jtok`` columns give the top's
 own cells and its ten SRAMs, and the SRAM power is what remains of the top's
@@ -445,32 +445,32 @@ macro power after the eight tiles. The block is the top with its eight tiles.
      - 4.916
      - none
      - 4.916
-     - 27.611
-     - 56.206
-     - 83.817
-     - 66.935
-     - 56.206
-     - 123.145
+     - 27.615
+     - 56.210
+     - 83.825
+     - 66.939
+     - 56.210
+     - 123.149
    * - Quarter load
      - 1.489
      - none
      - 1.489
-     - 10.012
-     - 45.021
-     - 55.033
-     - 21.926
-     - 45.021
-     - 66.945
+     - 10.016
+     - 45.020
+     - 55.036
+     - 21.929
+     - 45.020
+     - 66.949
    * - Idle
      - 0.322
      - none
      - 0.322
-     - 3.863
-     - 41.291
-     - 45.154
-     - 6.440
-     - 41.291
-     - 47.729
+     - 3.864
+     - 41.289
+     - 45.153
+     - 6.441
+     - 41.289
+     - 47.730
 
 .. list-table:: Activity of the power figures
    :header-rows: 1
@@ -486,26 +486,26 @@ macro power after the eight tiles. The block is the top with its eight tiles.
      - 413 to 33,213
      - 100% of 82,971 (tile), 100% of 186,555 (top)
      - typical (TT, 0.7 V), functional mode
-     - top-f15e3, tile-f15
+     - top-f15e4, tile-f15
    * - Quarter load
      - ``+test=quarter``, input offered in a quarter of the cycles (8 GB/s)
      - 413 to 8,602
      - as above
      - as above
-     - top-f15e3, tile-f15
+     - top-f15e4, tile-f15
    * - Idle
      - ``+test=idle``, clocks running, no input
      - 513 to 4,512.5
      - as above
      - as above
-     - top-f15e3, tile-f15
+     - top-f15e4, tile-f15
 
 The activity comes from a simulation without cell delays, so glitch power is
 left out. The block's standard cells draw 9.6% of full load when idle and
 32.8% at quarter load.
 
-The full-load IR map of top-f15e3 (``make ir-picture``, committed as
-runs/jtok_f15e3_ir_vss.png) shows a worst drop of 1.283% on ``VDD`` at
+The full-load IR map of top-f15e4 (``make ir-picture``, committed as
+runs/jtok_f15e4_ir_vss.png) shows a worst drop of 1.283% on ``VDD`` at
 ``u_stage1.u_ram`` and 1.393% on ``VSS`` at ``u_stage0.u_ram`` at the
 workload's power, 1.604% and 1.741% at 1.25 times that power, against the
 top's share of 2.1%. The tile's own drop is 0.230% at the workload's power
@@ -581,7 +581,7 @@ every view below that is missing or empty.
    * - SPEF, slow, typical and fast
      - ``jtok_tile/jtok_tile_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - ``jtok/jtok_slow.spef``, ``_typical.spef``, ``_fast.spef``
-     - each level's sign-off run (``build/signoff/jtok_tile/`` and ``build/signoff/jtok_eco2/``, ``parasitics/SS.spef``, ``TT.spef``, ``FF.spef``)
+     - each level's sign-off run (``build/signoff/jtok_tile/`` and ``build/signoff/jtok_eco3/``, ``parasitics/SS.spef``, ``TT.spef``, ``FF.spef``)
    * - SDC, functional and shift
      - ``jtok_tile/jtok_tile_func.sdc``, ``_shift.sdc``
      - ``jtok/jtok_func.sdc``, ``_shift.sdc``
@@ -592,34 +592,28 @@ the functional constraints. The top's GDS holds the kit's empty stub for
 every SRAM. The PDK's extraction rules have a single RC corner, so
 the three SPEF files of a level carry the same parasitics. The mode SDCs
 source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, so they read only
-where the sign-off command is installed. ``make handoff`` ran on top-f15e3
-and tile-f15 (commit b3e146c) and ``flow/handoff_check.sh`` passed on all
+where the sign-off command is installed. ``make handoff`` ran on top-f15e4
+and tile-f15 (commit 1cb7c8c) and ``flow/handoff_check.sh`` passed on all
 24 views. Release 1.0 holds the views of top-f9r and tile-f10.
 
 Known limits
 ------------
 
-- The block is not signed off. The tile is: tile-f15 gives SIGNOFF PASS
-  (28 checks, runs/tile_full.rst). The top's final database, top-f15e3,
-  signed by ``signoff/jtok_eco2.toml``, passes 28 checks, with slack,
-  electrical and record open: setup -18.0 ps at the slow corner at one
-  endpoint (``u_splitter.beats_accepted[31]``, a statistics counter), and
-  two tile feed pins over the tile's 60 ps input slew at the slow corner
-  (77.9 ps at ``u_tile2/feed_data[153]`` and 63.8 ps at
-  ``u_tile4/feed_end``). Each miss stands in ``signoff/pending`` with its
-  figure (runs/top_closure.rst).
-- Flat timing across both levels (``make flat-timing``) fails on
-  top-f15e3 with tile-f15 in func mode: the same setup miss at the slow
-  corner, and hold -0.1 ps at the fast corner from ``in_valid`` to
-  ``u_splitter.windows[3]``, which the top's own sign-off reads at
-  +0.2 ps. No path across a tile boundary misses. In release 1.0 (top-f9r
-  on tile-f10) the worst hold paths ran from the tiles' write-queue
-  registers to the tape SRAMs' write data, and the tile's fast Liberty
-  view gave those outputs a single clock-to-output arc 176 ps above the
-  shortest path, because ``write_timing_model`` keeps only the latest
-  path. Views written since commit 1346f03 give each output of the fast
-  view its earliest path. With release 1.0, time the block flat, or with
-  the tile's netlist and SPEF, for hold on ``tape_wr_*``.
+- Both levels give SIGNOFF PASS: the tile on tile-f15 (28 checks,
+  runs/tile_full.rst) and the top on its final database, top-f15e4
+  (``signoff/jtok_eco3.toml``, 30 checks, runs/top_closure.rst), and flat
+  timing across both levels passes in both modes at both corners. The top
+  reaches its setup slack (+12.1 ps) with 61 SLVT cells on its worst
+  paths, among them the splitter's beat counter, whose count enable
+  enters a chain of eleven OR gates at its head.
+- In release 1.0 (top-f9r on tile-f10) the worst hold paths ran from the
+  tiles' write-queue registers to the tape SRAMs' write data, and the
+  tile's fast Liberty view gave those outputs a single clock-to-output arc
+  176 ps above the shortest path, because ``write_timing_model`` keeps
+  only the latest path. Views written since commit 1346f03 give each
+  output of the fast view its earliest path. With release 1.0, time the
+  block flat, or with the tile's netlist and SPEF, for hold on
+  ``tape_wr_*``.
 - The top's gated clock branches spread by about 110 ps at the slow corner
   after the tree builder (register means of 907 to 1,014 ps behind the
   103 gates on ``clk`` that no other gate feeds, top-f7).

@@ -561,6 +561,16 @@ macros left out.
      - 0
      - 7,497.4 (routed)
      - :doc:`top_closure`
+   * - top-f15e4
+     - top
+     - ECO round 3 (threshold-voltage swaps), sign-off (PASS)
+     - +12.1
+     - 0
+     - +5.5 (fast)
+     - 0
+     - 0
+     - 7,497.4 (routed)
+     - :doc:`top_closure`
    * - release 1.0
      - both
      - sign-off and ``--release`` (tile PASS, top FAIL)

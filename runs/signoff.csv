@@ -16,6 +16,23 @@ jtok,setup_slack_ns,-0.077919
 jtok,synth_cells,41674
 jtok,timed_endpoints,37344
 jtok,wire_length_um,913645
+jtok_eco3,bench_bytes_per_cycle,32
+jtok_eco3,bench_power_from_ns,413
+jtok_eco3,bench_power_to_ns,33213
+jtok_eco3,cell_area_um2,7497.39
+jtok_eco3,core_area_um2,89038.2
+jtok_eco3,die_area_um2,90337.2
+jtok_eco3,excepted_endpoints,5660
+jtok_eco3,exceptions,16
+jtok_eco3,hold_slack_ns,0.00552
+jtok_eco3,max_delays_ns,1
+jtok_eco3,multicycles,3
+jtok_eco3,period_ns,1
+jtok_eco3,power_mw,123.149
+jtok_eco3,setup_slack_ns,0.012116
+jtok_eco3,synth_cells,41674
+jtok_eco3,timed_endpoints,37344
+jtok_eco3,wire_length_um,892373
 jtok_tile,bench_bytes_per_cycle,32
 jtok_tile,bench_power_from_ns,413
 jtok_tile,bench_power_to_ns,33213

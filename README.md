@@ -10,7 +10,7 @@ start state and realigns the tapes into one output stream. Ten
 `fakeram7_64x256` SRAMs stage the input and hold the tiles' tapes; a register
 ring on its own 50 MHz clock gives access to status and memory BIST.
 
-![Routed top, jtok (run top-f15e3, the second ECO round)](runs/jtok_route.png)
+![Routed top, jtok (run top-f15e4, the third ECO round)](runs/jtok_route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) with
 [doc/interface.rst](doc/interface.rst) (ports, tape format, ring registers,
@@ -21,21 +21,25 @@ resets), [doc/units.rst](doc/units.rst) (internal interfaces),
 
 ## Status
 
-The design is **not signed off**. The tile level gives SIGNOFF PASS
-(tile-f15, 28 passed). The top is signed on its final database, the
-second round of its ECO stage (top-f15e3, signoff/jtok_eco2.toml): 28
-checks pass and three are open. Slack misses at one endpoint, the
-splitter's beat counter (setup -18.0 ps at the slow corner); electrical
-has two tile feed pins over the tile's 60 ps input slew at the slow corner
-(77.9 and 63.8 ps); record waits for a passing run. The whole run read
-SIGNOFF FAIL, because signoff/pending was rewritten while it ran; the three
-checks run again afterwards read OPEN. Every other own check passes, and
-`make handoff` passed on all 24 views of the final databases. Flat timing shows the same setup miss and a hold miss of 0.1 ps at
-`in_valid` (+0.2 ps in the top's own sign-off). signoff/pending lists
-each open item with its figure.
+Both levels give SIGNOFF PASS on their final databases, every own check
+passes on them, and signoff/pending is empty. The tile gives SIGNOFF PASS
+(tile-f15, signoff/jtok_tile.toml, 28 passed). The top is signed on the
+third round of its ECO stage (top-f15e4, signoff/jtok_eco3.toml): SIGNOFF
+PASS, 30 passed, and antenna (no rules in the kit), rebuilt and faults
+(none listed) and record (its figures written to runs/signoff.csv) not
+applicable. Flat timing, scan shift, the four-state check, power ratios,
+gating, SLVT share and IR pass, and `make handoff` passed on all 24 views.
 
-The figures come from the build at commit b3e146c (the stage inputs of
-both levels and the ECO script):
+What has not been done is the issue's one `make signoff` from a clean
+checkout: each stage ran on its own from the committed files, in one build
+folder, over several sessions. The tile's flow and sign-off and the top's
+flow and first two ECO rounds ran on the stage inputs of commit b3e146c,
+which have not changed since, and the third round, the top's sign-off, the
+own checks and the hand-off at commit 1cb7c8c. A clean run of `make
+signoff` would take about nine hours at the pinned thread counts.
+
+The figures come from these runs (runs/top_closure.rst, last three
+sections):
 
 - tile-f15 (6 threads): setup +17.4 ps, hold +11.9 ps, port skew
   25.7 ps, IR 0.230%, SIGNOFF PASS with its figures recorded in
@@ -49,17 +53,19 @@ both levels and the ECO script):
   slew misses.
 - top-f15e3, the second round (`make flow-jtok-eco2`, 56 minutes):
   repairs on top-f15e2's parasitics, with every wire kept except those
-  around the 32 changed cells. Setup -18.0 ps at one endpoint, hold
-  +0.2 ps, 2 slew misses; clocks (port skew 21.8 ps, clock slew 41 ps),
-  frozen, DRC, LVS, IR and routing pass (runs/top_closure.rst, last two
-  sections).
+  around the 32 changed cells. Setup -18.0 ps at one endpoint (the
+  splitter's beat counter), hold +0.2 ps, 2 slew misses.
+- top-f15e4, the third round (`make flow-jtok-eco3`, 48 minutes):
+  threshold-voltage swaps on top-f15e3 (flow/jtok/eco_vt.tcl), which move
+  no wire: 60 data cells to SLVT on the setup paths under 10 ps, two
+  cells to RVT on `in_valid`'s hold paths, one feed buffer sized up and
+  one swapped to SLVT for the two slew misses. Setup +12.1 ps, hold
+  +5.5 ps, worst tile pin slew 56.7 ps; 61 SLVT cells (0.1%).
 
-Both rounds' repairs read the beat counter as met (+20.1 and +3.2 ps)
-after swapping pins along its chain of OR gates, and each routed result
-was slower. Its launch register is clocked 136 ps after its capture
-register. Earlier records said that this path met timing on top-f15. The
-sign-off run's endpoint table shows it at -11.3 ps there, and the record
-of top-f15 is corrected.
+The beat counter's structure is unchanged: synthesis folded its count
+enable into the top bit's carry as a chain of eleven OR gates, and its
+launch register's clock leaf is 136 ps later than the capture register's.
+Its SLVT cells, not a better structure, close it.
 
 Release 1.0 is commit cfb5a95: from a clean clone at that commit, `make
 signoff` gave SIGNOFF PASS for the tile (tile-f10) and SIGNOFF OPEN for the
@@ -79,23 +85,23 @@ for the top-f6 report (one register drove all 2,560 write-data inputs).
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Core clock, tile, sign-off (slow corner for setup, fast for hold) | no negative slack | setup +17.4 ps, hold +11.9 ps | tile-f15 |
-| Core clock, top, sign-off | no negative slack | setup -18.0 ps (`u_splitter.beats_accepted[31]`, 1 endpoint), hold +0.2 ps at the fast corner | top-f15e3 |
-| Core clock, flat across both levels (`make flat-timing`) | no negative slack | func mode: setup -18.0 ps (slow), hold -0.1 ps (fast, `in_valid` to `u_splitter.windows[3]`), both on the top's own paths; shift mode passes at both corners; no miss across a tile boundary | top-f15e3, tile-f15 |
+| Core clock, top, sign-off | no negative slack | setup +12.1 ps (slow corner), hold +5.5 ps (fast corner), in func and shift mode | top-f15e4 |
+| Core clock, flat across both levels (`make flat-timing`) | no negative slack | PASS in both modes at both corners: func setup +12.1 ps (slow), hold +3.9 ps (fast); shift hold +5.4 ps (fast) | top-f15e4, tile-f15 |
 | Input accepted, full-rate workload | at least 31.7 bytes per cycle | 32.000 bytes per cycle (RTL with the feed stage) | bench `+test=workload` |
 | Latency, result at tile port to first word at `out_data` | at most 8 cycles | 7 cycles (merge unit bench) | `make latency` |
 | Short streams of L bytes | at least L/(ceil(L/32)+6) bytes per cycle | met for L = 64, 100, 160, 200 | bench `+test=rate` |
-| Block aspect, outline goals | at most 1.3; die at most 90,340 and 5,015 um2 | 1.197 (274.698 x 328.86 um, 90,337 um2); tile 5,014.3 um2 | top-f15e3, tile-f15 |
+| Block aspect, outline goals | at most 1.3; die at most 90,340 and 5,015 um2 | 1.197 (274.698 x 328.86 um, 90,337 um2); tile 5,014.3 um2 | top-f15e4, tile-f15 |
 | Channels between tiles | at most 10 um | 8.1 um | top-f6 |
 | Tile utilization at start | 60% | 60% of the synthesized area; 73.6% of the core after routing | tile-f10 |
-| SLVT share of cells | at most 35% | 0% at both levels (`make vt-share`) | tile-f15, top-f15e3 |
-| Flops behind clock gates | at least 90% | tile 99.3%, top's own flops 91.0% (`make gating-final`) | tile-f15, top-f15e3 |
-| Static IR drop at 1.25 x full-load power | 2.1% top, 0.3% tile | top 1.393% VSS at the workload's power, 1.741% at 1.25 times (at `u_stage0.u_ram`), VDD 1.283% and 1.604%; tile 0.230%; block about 2.0% at 1.25 times (runs/jtok_f15e3_ir_vss.png) | top-f15e3, tile-f15 |
-| Idle and quarter-load standard-cell power | at most 15% and 40% of full load | idle 9.6%, quarter 32.8% of the block's 66.94 mW of standard-cell power at full load (`make power-ratios`); full load 123.14 mW with the SRAM estimate (sign-off's power check) | top-f15e3, tile-f15 |
-| Scan shift through every chain | every chain shifts | final netlists: tile 5 chains and top 47 chains PASS | tile-f15, top-f15e3 |
-| Four-state reset check on netlists (`make fourstate-final`) | no control output unknown after reset | PASS on the final netlists of both levels | tile-f15, top-f15e3 |
-| Mutants caught (sign-off bars 85% and 70%) | pass | tile 90% and 95%; top 90% and 75% (15 of 20) | tile-f15; top-f15e3 |
+| SLVT share of cells | at most 35% | tile 0%, top 0.1% (61 cells from the third ECO round; `make vt-share`) | tile-f15, top-f15e4 |
+| Flops behind clock gates | at least 90% | tile 99.3%, top's own flops 91.0% (`make gating-final`) | tile-f15, top-f15e4 |
+| Static IR drop at 1.25 x full-load power | 2.1% top, 0.3% tile | top 1.393% VSS at the workload's power, 1.741% at 1.25 times (at `u_stage0.u_ram`), VDD 1.283% and 1.604%; tile 0.230%; block about 2.0% at 1.25 times (runs/jtok_f15e4_ir_vss.png) | top-f15e4, tile-f15 |
+| Idle and quarter-load standard-cell power | at most 15% and 40% of full load | idle 9.6%, quarter 32.8% of the block's 66.94 mW of standard-cell power at full load (`make power-ratios`); full load 123.15 mW with the SRAM estimate (sign-off's power check) | top-f15e4, tile-f15 |
+| Scan shift through every chain | every chain shifts | final netlists: tile 5 chains and top 47 chains PASS | tile-f15, top-f15e4 |
+| Four-state reset check on netlists (`make fourstate-final`) | no control output unknown after reset | PASS on the final netlists of both levels | tile-f15, top-f15e4 |
+| Mutants caught (sign-off bars 85% and 70%) | pass | tile 90% and 95%; top 90% and 75% (15 of 20) | tile-f15; top-f15e4 |
 | RTL coverage (bars 90% of lines and branches) | pass | tile run 100% and 100%; PASS in CI | tile-f7, `make test` |
-| Sign-off at both levels | SIGNOFF PASS | tile: SIGNOFF PASS, 28 passed; top (signoff/jtok_eco2.toml): 28 passed, slack, electrical and record open | tile-f15, top-f15e3 |
+| Sign-off at both levels | SIGNOFF PASS | tile: SIGNOFF PASS, 28 passed; top (signoff/jtok_eco3.toml): SIGNOFF PASS, 30 passed | tile-f15, top-f15e4 |
 
 Planned sizes. The plan estimated 24,000 cells for a tile and 16,000 for the
 top. The tile synthesizes to 19,351 cells and places 25,468 with its clock
@@ -118,29 +124,23 @@ activity, and the IR map come from the same databases
 (doc/integration.rst). CI passed on a clean clone of 28ee79d (10
 minutes).
 
-Open, in the order they block sign-off:
+Closed by top-f15e4: the top's setup, hold and slew misses, flat timing,
+and the open rows of signoff/pending, which is empty.
 
-- Top setup (top-f15e3): the splitter's beat counter
-  (`beat_valid` to `beats_accepted[31]`) at -18.0 ps, the one endpoint
-  left. Its launch register's clock leaf is fed through 36 ps of wire with
-  117 ps of slew, 136 ps after the capture register's, and its data path
-  is a chain of eleven OR gates. The ECO may not change the clock tree or
-  the logic, and its pin swaps on that chain were misjudged. A probe of a
-  third round on top-f15e3 without pin swaps or buffering left the path
-  at -18.0 ps, and with buffering it stopped on stale guides (RSZ-0074),
-  so the fix lies at the cause: that leaf's place in the clock tree
-  or a synthesis that keeps the count enable out of the carry logic (the
-  RTL's carries are a few levels deep, but synthesis folded the enable
-  into an OR chain).
-- Slew (top-f15e3): two tile feed pins over 60 ps at the slow corner
-  (77.9 and 63.8 ps), on nets that the second round routed again beside
-  its changed cells.
-- Flat timing (top-f15e3 with tile-f15): the same setup miss and a hold
-  miss of 0.1 ps at `in_valid` to `u_splitter.windows[3]` in func mode;
-  shift mode passes.
-- The ECO's second round keeps routes, but the router still passes over
-  the whole die (50 minutes), and the wires around each changed cell are
-  routed again.
+Open, none of which blocks sign-off:
+
+- One `make signoff` from a clean checkout has not been run (see Status).
+- The base top's route and finish results in this build folder were lost
+  when a stage-input change redid its floorplan (runs/top_closure.rst,
+  top-f15e4); they are rebuilt from the unchanged stamps, and `make`
+  rebuilds them wherever they are missing.
+- The beat counter meets timing through 16 SLVT cells, not through its
+  structure: synthesis puts the count enable at the head of an eleven-gate
+  OR chain, and the launch register's clock leaf is 136 ps late. A
+  resynthesis that keeps the enable out of the carry logic is the lasting
+  fix.
+- The ECO rounds route around what they change, but the detailed router
+  still passes over the whole die (38 to 50 minutes a round).
 - No region or guide for the splitter, dealer and merge is in use.
 
 ## Tools
@@ -168,13 +168,15 @@ the levels to GDS in `build/flow/` at 6 and 12 threads. The top is built only
 on the tile's views in `build/views`, which it writes first, and is redone
 from synthesis when their content changes. A stage is redone when the
 content of its inputs changes, not their dates (`flow/stage_stamps.sh`).
-`make flow-jtok-eco` runs the ECO's first round on the routed top and
-`make flow-jtok-eco2` its second (signed by signoff/jtok_eco.toml and
-signoff/jtok_eco2.toml); each round is redone only when the content of
-its inputs changes. `make flow-jtok_tile-eco` is the tile's first round.
-`make signoff` builds both levels and the top's two ECO rounds, signs the
-tile (signoff/jtok_tile.toml) and the top's final database
-(signoff/jtok_eco2.toml; `make signoff-top-base` signs the top before its
+`make flow-jtok-eco` runs the ECO's first round on the routed top,
+`make flow-jtok-eco2` its second and `make flow-jtok-eco3` its third, the
+threshold-voltage swaps of flow/jtok/eco_vt.tcl (signed by
+signoff/jtok_eco.toml, signoff/jtok_eco2.toml and signoff/jtok_eco3.toml);
+each round is redone only when the content of its inputs changes. `make
+flow-jtok_tile-eco` is the tile's first round. `make signoff` builds both
+levels and the top's three ECO rounds, signs the tile
+(signoff/jtok_tile.toml) and the top's final database
+(signoff/jtok_eco3.toml; `make signoff-top-base` signs the top before its
 ECO), then runs `make handoff` (GDS, netlists with and without
 supply pins, SPEF per corner from sign-off, LEF, Liberty at three
 corners and SDC by mode of both levels in `build/handoff`, checked by
