@@ -121,7 +121,7 @@ coverage. Release 1.0 (cfb5a95) is recorded in runs/release.rst: its
 `make signoff` ran `make handoff`, whose check passed on all 24 views, and
 the three power figures of each level and of the block, with their
 activity, and the IR map come from the same databases
-(doc/integration.rst). CI passed on a clean clone of 28ee79d (10
+(doc/integration.rst). CI passed on a clean clone of 6573833 (9
 minutes).
 
 Closed by top-f15e4: the top's setup, hold and slew misses, flat timing,
