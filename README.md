@@ -21,8 +21,11 @@ resets), [doc/units.rst](doc/units.rst) (internal interfaces),
 
 ## Status
 
-Both levels give SIGNOFF PASS on their final databases, every own check
-passes on them, and signoff/pending is empty. The tile gives SIGNOFF PASS
+The design is signed off by the specification's definition only when one
+`make signoff` from a clean checkout gives SIGNOFF PASS at every level and
+the own checks pass, and that run has not been made. On the final
+databases, built by the same targets, both levels give SIGNOFF PASS, every
+own check passes, and signoff/pending is empty. The tile gives SIGNOFF PASS
 (tile-f15, signoff/jtok_tile.toml, 28 passed). The top is signed on the
 third round of its ECO stage (top-f15e4, signoff/jtok_eco3.toml): SIGNOFF
 PASS, 30 passed, and antenna (no rules in the kit), rebuilt and faults
@@ -30,9 +33,8 @@ PASS, 30 passed, and antenna (no rules in the kit), rebuilt and faults
 applicable. Flat timing, scan shift, the four-state check, power ratios,
 gating, SLVT share and IR pass, and `make handoff` passed on all 24 views.
 
-What has not been done is the issue's one `make signoff` from a clean
-checkout: each stage ran on its own from the committed files, in one build
-folder, over several sessions. The tile's flow and sign-off and the top's
+Instead of one clean run, each stage ran on its own from the committed
+files, in one build folder. The tile's flow and sign-off and the top's
 flow and first two ECO rounds ran on the stage inputs of commit b3e146c,
 which have not changed since, and the third round, the top's sign-off, the
 own checks and the hand-off at commit 1cb7c8c. A clean run of `make
