@@ -134,8 +134,10 @@ Open, none of which blocks sign-off:
 - One `make signoff` from a clean checkout has not been run (see Status).
 - The base top's route and finish results in this build folder were lost
   when a stage-input change redid its floorplan (runs/top_closure.rst,
-  top-f15e4); they are rebuilt from the unchanged stamps, and `make`
-  rebuilds them wherever they are missing.
+  top-f15e4). Rebuilt from the unchanged stamps as far as global routing,
+  it matched the old base instance for instance; its detailed routing and
+  finish stages are still to run, and `make` runs them wherever they are
+  missing.
 - The beat counter meets timing through 16 SLVT cells, not through its
   structure: synthesis puts the count enable at the head of an eleven-gate
   OR chain, and the launch register's clock leaf is 136 ps late. A
