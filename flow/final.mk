@@ -1,17 +1,18 @@
 # ECO on the routed top
 # flow/jtok/eco_vt.tcl (variant vt) repairs the routed top on its extracted
-# parasitics by swapping cells between threshold-voltage flavours, which
-# moves no wire, and routes again only the nets of a driver that it sizes
-# up. It needs the SLVT views, and its margins are in ps: its session holds
-# both corners, which read the worst hold path about 2 ps above sign-off's
-# one-corner run, hence 5 ps for hold. Its database is the variant's
-# 6_1_fill.odb, which the flow's own final report and GDS merge take on,
-# and it is signed by signoff/jtok_vt.toml. Like the flow's stages, it is
-# redone only when the content of its inputs changes: its script, its
-# settings and the stamps of the base variant.
-ECO_VT_ARGS := ASAP7_USE_VT='LVT RVT SLVT' ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5
+# parasitics. Setup paths get SLVT data cells, which moves no wire. Slew
+# and hold misses that a swap leaves get buffers, and only the nets around
+# new and resized cells are routed again. Its margins are in ps: its
+# session holds both corners, which read the worst hold path about 2 ps
+# above sign-off's one-corner run, hence 5 ps for swaps and 10 ps for
+# buffers, whose wires are estimated before their route. Its database is
+# the variant's 6_1_fill.odb, which the flow's own final report and GDS
+# merge take on, and it is signed by signoff/jtok_vt.toml. Like the flow's
+# stages, it is redone only when the content of its inputs changes: its
+# scripts, its settings and the stamps of the base variant.
+ECO_VT_ARGS := ASAP7_USE_VT='LVT RVT SLVT' ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_HOLD_BUFFER_MARGIN=10
 eco_stamp = build/flow/jtok/stamps/vt
-eco_vt_hash = { echo vt $(ECO_VT_ARGS); cat flow/jtok/eco_vt.tcl build/flow/jtok/stamps/base/*; } | sha1sum | cut -d' ' -f1
+eco_vt_hash = { echo vt $(ECO_VT_ARGS); cat flow/jtok/eco_vt.tcl flow/jtok/wire_resistance.tcl build/flow/jtok/stamps/base/*; } | sha1sum | cut -d' ' -f1
 
 .PHONY: flow-jtok-vt flow-jtok-redo-vt
 flow-jtok-vt: flow-jtok-finish

@@ -1,9 +1,9 @@
 include = ["signoff/jtok.limits.toml", "signoff/jtok.sources.toml", "signoff/jtok.common.toml"]
 
 # The top's final database is its ECO variant (flow/jtok/eco_vt.tcl on the
-# routed top). It swaps cells between threshold-voltage flavours and sizes
-# up slew-limited drivers, so it must keep the logic, the clock tree, the
-# pins and the outline of the routed top.
+# routed top). It swaps cells between threshold-voltage flavours, sizes up
+# slew-limited drivers and adds buffers for slew and hold, so it must keep
+# the logic, the clock tree, the pins and the outline of the routed top.
 [files]
 synth = "build/flow/jtok/results/asap7/jtok/base/1_2_yosys.v"
 odb = "build/flow/jtok/results/asap7/jtok/vt/6_final.odb"
@@ -12,4 +12,4 @@ gds = "build/flow/jtok/results/asap7/jtok/vt/6_final.gds"
 [frozen]
 start = "build/flow/jtok/results/asap7/jtok/base/6_final.odb"
 keep = ["logic", "pins", "outline", "clock_tree"]
-reason = "the ECO only swaps threshold-voltage flavours and sizes drivers on the routed top"
+reason = "the ECO only swaps threshold-voltage flavours, sizes drivers and adds data buffers on the routed top"

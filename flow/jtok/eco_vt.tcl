@@ -1,13 +1,13 @@
-# ECO on the routed top without moving its wires
-# The last setup, hold and slew misses of the routed top are repaired by
-# swapping cells between the kit's threshold-voltage flavours, which share
-# every pin and blockage shape and differ only in the implant layers: a
-# swap changes no wire, so the extracted parasitics stay exact and what
-# this script reads is what sign-off reads. Setup paths under the margin
-# get SLVT data cells; hold paths under the margin get RVT cells where setup
-# allows it; a slew miss gets a stronger driver, of the same footprint if
-# the SLVT twin is enough, else one size up, and only the nets of such a
-# resized driver are routed again. Logic, clock tree, pins and outline stay.
+# ECO on the routed top
+# Setup misses of the routed top are repaired by swapping data cells to
+# SLVT, which shares every pin and blockage shape with LVT and RVT and
+# differs only in the implant layers, so a swap moves no wire and its
+# timing is read on exact parasitics. Hold paths get RVT cells where setup
+# allows it, and a slew miss a stronger driver of the same footprint. What
+# no swap mends gets buffers: repair_design for slew and capacitance and
+# repair_timing for hold. Only the nets of new and resized cells, and of
+# the cells beside them, are routed again. Logic, clock tree, pins and
+# outline stay.
 source $::env(SCRIPTS_DIR)/util.tcl
 
 set setup_margin $::env(ECO_SETUP_MARGIN)
@@ -217,14 +217,47 @@ foreach line [split $slew_report \n] {
 }
 utl::info FLW 955 "ECO: [llength $resized] drivers sized up; setup [ps [worst max]] ps, hold [ps [worst min]] ps"
 
-# Only a cell whose footprint changed is legalized, its nets routed again.
-set changed {}
-foreach inst [$block getInsts] {
-  if {[dict get $footprints [$inst getName]] ne [footprint $inst]} { lappend changed $inst }
+# buffers for the misses that no swap mends
+# Nets that the repairs change are estimated from global routing with 1.5
+# times the platform's resistance, which is what top-f12's routed wires
+# read. The estimate is made for every net and the SPEF read over it, so
+# that the nets that stay keep their extracted parasitics.
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
 }
+source $::env(FASTROUTE_TCL)
+source $::env(JTOK_ROOT)/flow/jtok/wire_resistance.tcl
+jtok_wire_resistance 1.5
+remove_fillers
+set setup_read [worst max]
+set hold_read [worst min]
+global_route -start_incremental
+estimate_parasitics -global_routing
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SOURCE_DIR)/6_final.spef
+}
+if {abs([worst max] - $setup_read) > 0.5e-12 || abs([worst min] - $hold_read) > 0.5e-12} {
+  utl::error FLW 960 "ECO: extracted parasitics lost under the estimate, setup [ps [worst max]] ps, hold [ps [worst min]] ps"
+}
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+utl::info FLW 961 "ECO: after design repair, setup [ps [worst max]] ps, hold [ps [worst min]] ps"
+repair_timing -hold -hold_margin [ui $::env(ECO_HOLD_BUFFER_MARGIN)] -setup_margin [ui $setup_margin] -verbose
+utl::info FLW 962 "ECO: after hold repair, setup [ps [worst max]] ps, hold [ps [worst min]] ps"
+
+# Only new cells and cells whose footprint changed are legalized. The
+# nets on them, and those of the cells beside them, are routed again.
+proc changed_cells {block footprints} {
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $footprints $name] || [dict get $footprints $name] ne [footprint $inst]} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+set changed [changed_cells $block $footprints]
 if {[llength $changed] > 0} {
-  source $::env(FASTROUTE_TCL)
-  remove_fillers
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
@@ -232,15 +265,14 @@ if {[llength $changed] > 0} {
       lappend locked $inst
     }
   }
-  global_route -start_incremental
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+  set changed [changed_cells $block $footprints]
   set touched [dict create]
-  foreach inst [$block getInsts] {
-    if {[dict exists $footprints [$inst getName]] && [dict get $footprints [$inst getName]] eq [footprint $inst]} continue
+  foreach inst $changed {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
@@ -259,27 +291,30 @@ if {[llength $changed] > 0} {
   }
   proc neighbour_nets {block insts} {
     set micron [$block getDbUnitsPerMicron]
-    set nets [dict create]
+    set boxes {}
     foreach inst $insts {
       set box [$inst getBBox]
-      set x0 [expr {[$box xMin] - 2 * $micron}]
-      set x1 [expr {[$box xMax] + 2 * $micron}]
-      set y0 [expr {[$box yMin] - $micron * 3 / 10}]
-      set y1 [expr {[$box yMax] + $micron * 3 / 10}]
-      foreach other [$block getInsts] {
-        set b [$other getBBox]
+      lappend boxes [list [expr {[$box xMin] - 2 * $micron}] [expr {[$box yMin] - $micron * 3 / 10}] \
+        [expr {[$box xMax] + 2 * $micron}] [expr {[$box yMax] + $micron * 3 / 10}]]
+    }
+    set nets [dict create]
+    foreach other [$block getInsts] {
+      set b [$other getBBox]
+      foreach area $boxes {
+        lassign $area x0 y0 x1 y1
         if {[$b xMax] >= $x0 && [$b xMin] <= $x1 && [$b yMax] >= $y0 && [$b yMin] <= $y1} {
           foreach iterm [$other getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL"} { dict set nets [$net getName] $net }
           }
+          break
         }
       }
     }
     return [dict values $nets]
   }
-  set released [release_wires [dict values $touched]]
-  utl::info FLW 956 "ECO: [llength $changed] cells resized, $released wires removed"
+  set released [release_wires [concat [dict values $touched] [neighbour_nets $block $changed]]]
+  utl::info FLW 956 "ECO: [llength $changed] cells new or changed, [dict size $touched] nets on them, $released wires removed around them"
   set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
     -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5]
   # A pin left without access points loses the wires around its cell too.
@@ -306,7 +341,10 @@ if {[llength $changed] > 0} {
   global_connect
   check_placement -verbose
 } else {
-  utl::info FLW 957 "ECO: no footprint changed, every wire kept"
+  global_route -end_incremental
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  utl::info FLW 957 "ECO: no cell new or changed, every wire kept"
 }
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
