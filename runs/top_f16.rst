@@ -151,7 +151,7 @@ as they are. The flow's own final report (flow SDC, extracted parasitics):
    finish__timing__setup__ws: -148.036   (u_merge.u_realign.g_base[0].base[0] to
                                           u_merge.u_realign.g_row[5].g_bank[6].stored[20])
    tns max -3949.09, setup violation count 241
-   finish__timing__hold__ws: -19.5864    (u_stage0.u_ram to u_dealer.feed_data[39], fast)
+   finish__timing__hold__ws: -19.5864    (u_stage0.u_ram to u_dealer.feed_data[39], slow corner)
    hold violation count 41
    finish__design__instance__area__stdcell: 7898.42
 
@@ -166,25 +166,95 @@ as they are. The flow's own final report (flow SDC, extracted parasitics):
    * - Setup, slow corner (ps)
      - -44.9 (112 endpoints)
      - -148.0 (241 endpoints, TNS -3.95 ns)
-   * - Hold, fast corner (ps)
-     - -0.6 (2 endpoints)
-     - -19.6 (41 endpoints)
+   * - Hold (ps)
+     - -0.6 (fast corner, 2 endpoints)
+     - -19.6 (slow corner, 41 endpoints)
    * - Global-route stage, detailed routing
      - 66 and 65 minutes
      - 160 and 83 minutes
 
-The routed top is far from what a threshold-voltage round alone can close:
-top-f15's 44.9 ps took two repair rounds with buffering before the swaps.
-The worst path is the one that global routing already read at -121.5 ps,
-where the XNOR2x2 of the realigner's base compare drives 16 loads. The
-session ended its runs here, so the ECO (``make flow-jtok-vt``), the top's
-sign-off on signoff/jtok_vt.toml with the IR figure of the new bump model,
-the own checks on the new top (``floorplan-top`` among them) and the
-hand-off did not run.
+The flow's report reads its worst hold path at the slow corner: the SRAM
+macros' clock-to-output at that corner is what reaches the dealer's feed
+register too early, where the fast corner reads the same path later.
 
-Next, in order: read the routed top's misses on sign-off's parasitics
-(``make signoff-top-base``), then a repair round with buffering on the
-kept routes (flow/jtok/eco.tcl, variant eco2's way) ahead of the
-threshold-voltage round if the vt round leaves misses, and a look at why
-the realigner's base compare lost about 100 ps against top-f15 (the
-bank-6 bit-20 rows).
+Misses on sign-off's constraints
+--------------------------------
+
+A probe read top-f16 on sign-off's functional SDC and the routed
+database's SPEF, one corner per session (the corrected rule of ``signoff
+help closing``), and was not kept in the tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Endpoints missing
+     - Worst (ps)
+     - Where
+   * - Setup, slow corner
+     - 241 (228 of them realigner ``stored[*]``)
+     - -148.0
+     - ``g_base[0].base[0]`` to ``g_row[5].g_bank[6].stored[20]``
+   * - Hold, slow corner
+     - 41
+     - -19.6
+     - ``u_stage0``/``u_stage1`` RAM outputs to ``u_dealer.feed_data[*]``;
+       ``ring_in_data_q[4]`` -6.0
+   * - Hold, fast corner
+     - 72
+     - -12.6
+     - ``ring_in_data_q[4]``; ``u_splitter.windows[5]`` -9.5,
+       ``beat_data[*]`` about -5
+
+The worst setup path is mostly clock skew. Its launch register
+``base[0]`` sits under a clock gate that synthesis made (``_71035_``) on
+leaf buffer ``clkbuf_leaf_21`` with a gated subtree of three levels below
+it, and its clock arrives at 988 ps; the capture register's bank gate
+delivers its clock at 845 ps. The data path is about 946 ps, with the
+XNOR2x2 of the base compare driving 16 loads at 151 ps of slew.
+
+The threshold-voltage round alone
+---------------------------------
+
+``make flow-jtok-vt`` as it stood at commit 5d87fed (swaps only) ran on
+top-f16. Its log read, in figures: the first setup pass found 368
+endpoints under the 10 ps margin and moved 1,298 cells to SLVT (setup
+-7.7 ps), the second moved 37 more (setup +10.6 ps); 14 cells went to RVT
+for hold, and hold stayed at -19.6 ps. No driver was sized up: at eight
+tile feed pins (``u_tile1/feed_data[184]``, ``[195]``, ``[251]``,
+``[165]``, ``[210]``, ``[236]``, ``u_tile3/feed_data[93]``,
+``u_tile2/feed_data[107]``) no drive strength reached 48 ps (FLW-0959),
+and the input buffer ``input296`` of a port read 324.9 ps against 320 ps
+(FLW-0958).
+
+The swaps closed setup on the ECO's parasitics, and the flow's final
+report on that database read setup -11.4 ps at one endpoint
+(``u_splitter.in_ready``, an input path under the flow's SDC) and hold
+-19.6 ps. Swaps cannot mend hold where the path holds no LVT cell to
+slow, nor the slew at eight tile feed pins whose nets are long at any
+drive, nor the input buffer of a port (324.9 ps against 320 ps). 301
+endpoints stayed under the hold margin.
+
+The ECO therefore gained a buffering step after the swaps
+(flow/jtok/eco_vt.tcl): the nets are estimated from global routing at 1.5
+times the platform's wire resistance and the SPEF is read over the
+estimate, so that only changed nets lose their extracted parasitics (the
+script stops with FLW-0960 when the worst setup or hold moves by more than
+0.5 ps under it); ``repair_design`` with 10% slew and capacitance margins,
+then ``repair_timing -hold`` with a 10 ps margin that keeps 10 ps of setup;
+only new and resized cells are legalized, and only their nets and those of
+the cells within 2 um beside them are routed again. On top-f16 its
+estimates read: 39 slew violations, mended with 38 buffers (setup 10.6
+ps, hold -19.6 ps after it); 461 endpoints under the hold margin, mended
+with 153 hold buffers (setup 10.6 ps, hold 10.0 ps after it); 564 cells
+new or changed, 1,124 nets on them, and 10,757 wires removed around them.
+
+Its detailed routing began with 24,372 violations in the first pass and
+was cut off there when the machine stopped; no database of it exists.
+
+Not run
+-------
+
+The ECO's routing, the top's sign-off on signoff/jtok_vt.toml with the IR
+figure of the new bump model, the own checks on the new top
+(``floorplan-top`` among them) and the hand-off have not run on top-f16.
