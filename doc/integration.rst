@@ -553,7 +553,7 @@ on neither.
 Hand-off views
 --------------
 
-``make handoff`` builds both levels to GDS, with the top's two ECO rounds,
+``make handoff`` builds both levels to GDS, with the top's ECO (``make flow-jtok-vt``: threshold-voltage swaps, driver sizing and buffers for slew and hold on the routed top),
 and collects the views of the final databases in ``build/handoff``. ``flow/handoff_check.sh build/handoff`` fails and names
 every view below that is missing or empty.
 

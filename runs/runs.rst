@@ -573,10 +573,10 @@ macros left out.
      - :doc:`top_closure`
    * - top-f16
      - top
-     - routed and finished, flow's final report (ECO and sign-off not run)
+     - routed and finished, flow's final report (ECO and sign-off not run); rebuilt through global routing with the same figures
      - -148.0
      - -3.95
-     - -19.6 (fast, flow)
+     - -19.6 (slow, flow)
      - 0
      - 0
      - 7,898.4 (routed)

@@ -252,6 +252,45 @@ new or changed, 1,124 nets on them, and 10,757 wires removed around them.
 Its detailed routing began with 24,372 violations in the first pass and
 was cut off there when the machine stopped; no database of it exists.
 
+Rebuilt from an empty build folder
+----------------------------------
+
+The build folder that held top-f16 was gone before its ECO could be routed,
+so both levels were started again from their stage inputs at commit
+e53e472, whose flow and RTL equal those of 52f0cfd.
+
+The tile ran at 6 threads from 21:48 to 23:00 (detailed routing 50
+minutes) and repeated tile-f15 once more: clock tree ``bcf898bf``, route
+``ad0ffb89``, fill ``8b4ebf33`` in the flow's stage table. ``signoff run
+signoff/jtok_tile.toml -j 4`` on it gave SIGNOFF PASS, 28 passed (frozen,
+macros, antenna, rebuilt, levels and faults not applicable; ``record``
+passed against runs/signoff.csv), setup +17.4 ps, hold +11.9 ps, 4.9155
+mW, IR 0.230% (worst rail).
+
+The top started at 23:00 on the views of that tile, at 12 threads, and
+reached the end of its clock tree stage at 23:25 (synthesis 2 minutes,
+placement 10, clock tree 11). Its gate balance ended with the gate means
+between 962.9 and 991.2 ps, as top-f16's did. In its global-route stage
+the design repairs found 461 slew violations on the first route (710
+buffers), 26 after the setup repair (21 buffers), with 13 hold buffers,
+and 176 on the second route (234 buffers); it then spent more than an
+hour in the last design repair (25% slew margin on the second route),
+single-threaded in the global router's update of each changed net
+(``rsz::RepairDesign::makeRepeater`` into
+``EstimateParasitics::ensureWireParasitic`` and
+``GlobalRouter::updateDirtyRoutes``, read from the process's stack at
+02:40).
+
+The stage ended at 03:04 after 3 h 39 min with top-f16's figures line
+for line: the last design repair found 742 slew violations and inserted
+1,036 buffers in 640 nets, the last hold repair 164 hold buffers, slow setup -121.5 ps (TNS -501.6 ps), slow hold +6.6 ps,
+fast hold +9.9 ps, and 8 slew misses on the second route. Its database
+(``5_1_grt.odb``, checksum ``5aaad9e0`` in the flow's stage table) is
+this build folder's last result. Detailed routing had started and was
+stopped within seconds: it needs about 80 minutes, more than remained
+before this record was committed. The ECO, sign-off, own checks and
+hand-off wait on it.
+
 Not run
 -------
 

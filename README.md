@@ -28,22 +28,30 @@ every level and the own checks pass, and that run has not been made.
 The RTL changed at db2383b: the BIST idle check no longer counts the
 output stage's record of a take as content. The top is therefore being
 laid out again, on the single bump array of the requirement (c2beca7) and
-with its floorplan check among the own checks (80513a8), and its final
-database is now one threshold-voltage ECO on the routed top (`make
-flow-jtok-vt`, signoff/jtok_vt.toml; 52f0cfd) instead of three ECO
-rounds. That top, top-f16 (runs/top_f16.rst), is routed and finished, with
-no routing violation, but the flow's final report reads setup -148.0 ps
-(241 endpoints, worst in the merge realigner's bank 6) and hold -19.6 ps
-(41 endpoints), against top-f15's -44.9 and -0.6 ps on sign-off. Its ECO,
-sign-off, own checks and hand-off have not run.
+with its floorplan check among the own checks (80513a8). Its final
+database is one ECO on the routed top (`make flow-jtok-vt`,
+signoff/jtok_vt.toml): threshold-voltage swaps, then buffers for the slew
+and hold misses that swaps leave, with only the changed nets routed again
+(9e88995). The routed top of this RTL, top-f16 (runs/top_f16.rst), read
+setup -148.0 ps (241 endpoints, worst in the merge realigner's bank 6) and
+hold -19.6 ps at the slow corner (41 endpoints) in the flow's final
+report. The swaps alone closed setup on the ECO's parasitics (+10.6 ps)
+but not hold; with the buffers the ECO's estimate before routing read
+setup +10.6 ps and hold +10.0 ps. That build folder was lost while the
+ECO's routing ran, so no ECO database exists, and the top's sign-off, own
+checks and hand-off have not run on this RTL.
 
-The tile's RTL did not change. Rebuilt in this build folder at 6 threads,
-it repeats tile-f15 checksum for checksum, and `signoff run
-signoff/jtok_tile.toml` gives SIGNOFF PASS, 27 passed (frozen, macros,
-antenna, rebuilt, levels, faults and record not applicable): setup
-+17.4 ps, hold +11.9 ps, IR 0.186% on VDD and 0.230% on VSS at the
-workload's power, 4.92 mW, scan shift through its five chains PASS. The
-figures were recorded at commit 52f0cfd.
+The tile's RTL did not change. Rebuilt from an empty build folder at 6
+threads at commit e53e472, it repeats tile-f15 checksum for checksum,
+and `signoff run signoff/jtok_tile.toml` gives SIGNOFF PASS, 28 passed
+(frozen, macros, antenna, rebuilt, levels and faults not applicable):
+setup +17.4 ps, hold +11.9 ps, IR 0.186% on VDD and 0.230% on VSS at the
+workload's power, 4.92 mW, scan shift through its five chains PASS (the
+scan shift figure at commit 52f0cfd). The top was started again on it;
+its global-route stage repeated top-f16 line for line (setup -121.5 ps
+and hold +9.9 ps on global-route parasitics) and took 3 h 39 min, and
+its detailed routing, the ECO and the sign-off have not run on this
+build.
 
 The top's figures in the table below that name top-f15e4 are of the RTL
 before db2383b and of the old bump model. That top gave SIGNOFF PASS on
@@ -93,7 +101,7 @@ take, so that BIST runs when the last word is taken at the edge where
 | Four-state reset check on netlists (`make fourstate-final`) | no control output unknown after reset | PASS on the final netlists of both levels | tile-f15, top-f15e4 |
 | Mutants caught (sign-off bars 85% and 70%) | pass | tile 90% and 95%; top 90% and 75% (15 of 20) | tile-f15; top-f15e4 |
 | RTL coverage (bars 90% of lines and branches) | pass | tile run 100% and 100%; PASS in CI | tile-f7, `make test` |
-| Sign-off at both levels | SIGNOFF PASS | tile: SIGNOFF PASS, 27 passed (rebuilt at 52f0cfd); top on the RTL of db2383b (signoff/jtok_vt.toml): not yet run; earlier RTL (signoff/jtok_eco3.toml): SIGNOFF PASS, 30 passed | tile-f15; top-f15e4 |
+| Sign-off at both levels | SIGNOFF PASS | tile: SIGNOFF PASS, 28 passed (rebuilt at e53e472); top on the RTL of db2383b (signoff/jtok_vt.toml): not yet run; earlier RTL (signoff/jtok_eco3.toml): SIGNOFF PASS, 30 passed | tile-f15; top-f15e4 |
 
 Planned sizes. The plan estimated 24,000 cells for a tile and 16,000 for the
 top. The tile synthesizes to 19,351 cells and places 25,468 with its clock
@@ -126,20 +134,23 @@ placed tile) and among the own checks of `make signoff`.
 
 Open:
 
-- The top on the repaired RTL: top-f16 is routed with setup -148.0 ps and
-  hold -19.6 ps in the flow's final report, more than one
-  threshold-voltage round can close, so its ECO needs a repair round with
-  buffering ahead of the swaps; then its sign-off, own checks and hand-off
-  (runs/top_f16.rst). Until then the IR figure of the new bump
-  model at the top is an estimate: a probe on a placed top read the worst
-  drop 10% higher on VDD and 2% lower on VSS than with the old sources,
-  which on top-f15e4's 1.393% would leave about 1.5% against the top's
-  2.1% share and about 2.2% for the block at 1.25 times the workload's
-  power against 3%.
+- The top on the repaired RTL: route it again (top-f16's inputs), run its
+  ECO (`make flow-jtok-vt`), sign it off on signoff/jtok_vt.toml with the
+  IR figure of the new bump model, then the own checks and the hand-off
+  (runs/top_f16.rst). Until then the IR figure of the new bump model at
+  the top is an estimate: a probe on a placed top read the worst drop 10%
+  higher on VDD and 2% lower on VSS than with the old sources, which on
+  top-f15e4's 1.393% would leave about 1.5% against the top's 2.1% share
+  and about 2.2% for the block at 1.25 times the workload's power against
+  3%.
 - One `make signoff` from a clean checkout has not been run (see Status).
-  Its chain is now the tile (55 minutes in this session), the top (4 h
-  25 min to GDS for top-f16), the ECO and both sign-offs, which is more
-  than one working session.
+  From an empty build folder its chain is the tile (72 minutes), the top
+  to GDS (over 4 h 30 min: its global-route stage alone ran 2 h 40 min
+  for top-f16 and over 3 h in the rebuild), the ECO (about 70 minutes,
+  mostly detailed routing) and both sign-offs, which is longer than one
+  working session. The top's global-route stage spends over an hour in
+  its last design repair (25% slew margin), single-threaded, because each
+  repeater asks the global router to route its changed nets again.
 - The beat counter meets timing through SLVT cells, not through its
   structure (see Status). A resynthesis that keeps the enable out of the
   carry logic is the lasting fix.
@@ -174,8 +185,9 @@ the levels to GDS in `build/flow/` at 6 and 12 threads. The top is built only
 on the tile's views in `build/views`, which it writes first, and is redone
 from synthesis when their content changes. A stage is redone when the
 content of its inputs changes, not their dates (`flow/stage_stamps.sh`).
-`make flow-jtok-vt` runs the top's ECO, the threshold-voltage swaps and
-driver sizing of flow/jtok/eco_vt.tcl on the routed top (signed by
+`make flow-jtok-vt` runs the top's ECO on the routed top: the
+threshold-voltage swaps, driver sizing and buffers for slew and hold of
+flow/jtok/eco_vt.tcl, with only the changed nets routed again (signed by
 signoff/jtok_vt.toml), and is redone only when the content of its inputs
 changes. `make signoff` builds both levels and the top's ECO, signs the tile
 (signoff/jtok_tile.toml) and the top's final database
