@@ -130,7 +130,11 @@ minutes): the BIST idle repair and the bench group that fails without it
 plan and the integration notes, the IR check's sources as one bump array
 at 50 um pitch with VDD and VSS on alternating sites, and the top's
 floorplan and pin-order check in CI (on the top placed from views of the
-placed tile) and among the own checks of `make signoff`.
+placed tile) and among the own checks of `make signoff`. CI passed on a
+clean clone of e53e472 (17 minutes); the commits after it change only
+documents. A second clean-clone run of `.ci/run` on 0162f41 was stopped
+by its own 25-minute time-out during its last step, the early sign-off of
+the placed top, after every earlier step had passed.
 
 Open:
 
