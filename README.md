@@ -133,8 +133,9 @@ floorplan and pin-order check in CI (on the top placed from views of the
 placed tile) and among the own checks of `make signoff`. CI passed on a
 clean clone of e53e472 (17 minutes); the commits after it change only
 documents. A second clean-clone run of `.ci/run` on 0162f41 was stopped
-by its own 25-minute time-out during its last step, the early sign-off of
-the placed top, after every earlier step had passed.
+by its own 25-minute time-out inside the top's floorplan check
+(`flow-ci-top`), whose items had passed up to that point, as had every
+step before it; the early sign-off of the placed top did not run in it.
 
 Open:
 
