@@ -304,7 +304,11 @@ the node. After a core reset, a read whose byte 0 reaches the node from 5
 returns ``not_ready``, and one from 15 cycles after the rise returns status.
 After a ring reset, reads return ``not_ready`` until one ``ring_clk`` cycle
 after the node leaves reset (r4 for node 0 and r5 for the tiles' nodes, see
-Resets), and return status from 12 cycles after that. The ``ring_clk`` cycle
+Resets), and return status from 12 cycles after that. A read whose byte 0
+reaches the node 5 or more ``ring_clk`` cycles after ``rst_n`` falls, or after
+``ring_rst_n`` rises, returns status only from a snapshot taken after that
+reset ended; until the node holds such a snapshot, the read returns
+``not_ready``. The ``ring_clk`` cycle
 counts of this section and of Resets hold with ``clk`` at 1.0 GHz and
 ``ring_clk`` periods of 19 to 21 ns.
 
@@ -443,7 +447,8 @@ may be applied alone or with the other, at any time.
 A core reset alone discards every stream in flight, all entries not yet taken
 at the output, and the BIST state; the source must start a new stream after
 it. The ring keeps running and ring-domain registers keep their values. Core
-status reads return ``not_ready`` as given in Register ring. A ``BIST_CTRL``
+status reads return ``not_ready`` and, after it, only status from after the
+reset, as given in Register ring. A ``BIST_CTRL``
 write whose byte 5 passes node 0 while ``rst_n`` is low is dropped, one at the
 first ``ring_clk`` edge after ``rst_n`` rises may be dropped, and a later one
 is executed.
