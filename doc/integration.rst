@@ -11,11 +11,10 @@ The dealer's feed bus reaches the tiles through a register stage halfway up
 the spine (``u_feed_stage``), so every ``feed_*`` signal arrives at a tile one
 cycle after the dealer drives it. The stage adds one cycle between an input
 beat and its entries at the output, and changes no port. The power, IR
-and hand-off figures below come from top-f15e4, the last top that was
-signed off (the third round of its ECO on the routed top-f15), on
-tile-f15. That top has the RTL before the BIST idle repair of commit
-db2383b and was checked with the earlier bump model, and the top on the
-present RTL is not yet signed off. Every figure names its run.
+and hand-off figures below come from the ECO database of top-f16, the
+top on the present RTL, on tile-f15. That top is not signed off: it
+misses hold by 2.9 ps at one endpoint at the slow corner (Known limits).
+Every figure names its run.
 
 Outline and placement
 ---------------------
@@ -424,12 +423,13 @@ core, so chip signals must route around the block.
 Power figures
 -------------
 
-The figures come from ``make power-ratios`` on top-f15e4 with tile-f15
-(``build/power/summary.txt``, commit 1cb7c8c). Each is sign-off's power check on the routed
-database with the activity of one bench run, in mW. The top counts each tile
-at the tile's own power for the same run. The ``jtok`` columns give the top's
-own cells and its ten SRAMs, and the SRAM power is what remains of the top's
-macro power after the eight tiles. The block is the top with its eight tiles.
+The figures come from ``make power-ratios`` on the ECO database of top-f16
+with tile-f15 (``build/power/summary.txt``, flow and RTL of commit e53e472).
+Each is sign-off's power check on the routed database with the activity of
+one bench run, in mW. The top counts each tile at the tile's own power for
+the same run. The ``jtok`` columns give the top's own cells and its ten
+SRAMs, and the SRAM power is what remains of the top's macro power after the
+eight tiles. The block is the top with its eight tiles.
 
 .. list-table:: Power figures
    :header-rows: 1
@@ -448,32 +448,32 @@ macro power after the eight tiles. The block is the top with its eight tiles.
      - 4.916
      - none
      - 4.916
-     - 27.615
-     - 56.210
-     - 83.825
-     - 66.939
-     - 56.210
-     - 123.149
+     - 29.189
+     - 56.204
+     - 85.393
+     - 68.513
+     - 56.204
+     - 124.717
    * - Quarter load
      - 1.489
      - none
      - 1.489
-     - 10.016
-     - 45.020
-     - 55.036
-     - 21.929
-     - 45.020
-     - 66.949
+     - 10.813
+     - 45.018
+     - 55.831
+     - 22.726
+     - 45.018
+     - 67.744
    * - Idle
      - 0.322
      - none
      - 0.322
-     - 3.864
+     - 4.392
      - 41.289
-     - 45.153
-     - 6.441
+     - 45.681
+     - 6.969
      - 41.289
-     - 47.730
+     - 48.258
 
 .. list-table:: Activity of the power figures
    :header-rows: 1
@@ -487,38 +487,36 @@ macro power after the eight tiles. The block is the top with its eight tiles.
    * - Full load
      - ``+test=workload``, input at 32 bytes per cycle
      - 413 to 33,213
-     - 100% of 82,971 (tile), 100% of 186,555 (top)
+     - 100% of 82,971 (tile), 100% of 191,331 (top)
      - typical (TT, 0.7 V), functional mode
-     - top-f15e4, tile-f15
+     - top-f16 ECO, tile-f15
    * - Quarter load
      - ``+test=quarter``, input offered in a quarter of the cycles (8 GB/s)
      - 413 to 8,602
      - as above
      - as above
-     - top-f15e4, tile-f15
+     - top-f16 ECO, tile-f15
    * - Idle
      - ``+test=idle``, clocks running, no input
      - 513 to 4,512.5
      - as above
      - as above
-     - top-f15e4, tile-f15
+     - top-f16 ECO, tile-f15
 
 The activity comes from a simulation without cell delays, so glitch power is
-left out. The block's standard cells draw 9.6% of full load when idle and
-32.8% at quarter load.
+left out. The block's standard cells draw 10.2% of full load when idle and
+33.2% at quarter load.
 
-The full-load IR map of top-f15e4 was made with the earlier bump model,
-two 50 um grids with 35 bumps per rail (``make ir-picture``, committed as
-runs/jtok_f15e4_ir_vss.png). It shows a worst drop of 1.283% on ``VDD`` at
-``u_stage1.u_ram`` and 1.393% on ``VSS`` at ``u_stage0.u_ram`` at the
-workload's power, 1.604% and 1.741% at 1.25 times that power, against the
-top's share of 2.1%. The tile's own drop is 0.230% at the workload's power
-(tile-f15), 0.29% at 1.25 times, so the block reads about 1.9% on ``VDD``
-and 2.0% on ``VSS`` at 1.25 times the power, against 3%. The worst points
-lie at the staging SRAMs, whose 4 mW each is an estimate. With the present
-model, 21 bumps per rail, the top's drop has not yet been signed. A probe on
-a placed top read its worst drop 10% higher on ``VDD`` and 2% lower on
-``VSS`` than with the earlier sources (runs/top_f16.rst), an estimate.
+The full-load IR maps of the top come from ``make ir-picture`` on the top's
+sign-off run (runs/jtok_f16_ir_vdd.png and runs/jtok_f16_ir_vss.png). Each
+rail is fed from the bump array at its 21 sites (see Supplies and power
+grid), at 0.70 V and the workload's power. The worst drop is 1.383% on
+``VDD`` at ``u_stage1.u_ram`` and 1.342% on ``VSS`` at ``u_stage0.u_ram``,
+1.729% and 1.677% at 1.25 times that power, against the top's share of 2.1%
+at the workload's power. The tile's own drop is 0.186% on ``VDD`` and 0.230%
+on ``VSS`` (tile-f15), so the block reads 1.962% on ``VDD`` and 1.965% on
+``VSS`` at 1.25 times the power, against 3%. The worst points lie at the
+staging SRAMs, whose 4 mW each is an estimate.
 
 Estimates
 ---------
@@ -599,15 +597,18 @@ the functional constraints. The top's GDS holds the kit's empty stub for
 every SRAM. The PDK's extraction rules have a single RC corner, so
 the three SPEF files of a level carry the same parasitics. The mode SDCs
 source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, so they read only
-where the sign-off command is installed. ``make handoff`` ran on top-f15e4
-and tile-f15 (commit 1cb7c8c) and ``flow/handoff_check.sh`` passed on all
-24 views. Release 1.0 holds the views of top-f9r and tile-f10.
+where the sign-off command is installed. ``make handoff`` ran on the ECO
+database of top-f16 and on tile-f15 (flow and RTL of commit e53e472), and
+``flow/handoff_check.sh`` passed on all 24 views. Release 1.0 holds the views of top-f9r and tile-f10.
 
 Known limits
 ------------
 
 - The tile gives SIGNOFF PASS on tile-f15 (runs/tile_full.rst, rebuilt
-  in runs/top_f16.rst). The top on the present RTL is not yet signed off
+  in runs/top_f16.rst). The top on the present RTL, the ECO database of
+  top-f16, is not signed off: hold misses by 2.9 ps at the slow corner
+  from ``u_stage0.u_ram`` to ``u_dealer.feed_data[55]``, the one endpoint
+  of 18,268 below zero, and flat timing reads the same miss
   (runs/top_f16.rst). The last signed top, top-f15e4 on the RTL before
   commit db2383b (``signoff/jtok_eco3.toml``, 30 checks,
   runs/top_closure.rst), passed flat timing across both levels in both

@@ -573,13 +573,23 @@ macros left out.
      - :doc:`top_closure`
    * - top-f16
      - top
-     - routed and finished, flow's final report (ECO and sign-off not run); rebuilt through global routing with the same figures
+     - routed and finished, flow's final report; rebuilt from an empty build folder and routed again with the same figures
      - -148.0
      - -3.95
      - -19.6 (slow, flow)
      - 0
      - 0
      - 7,898.4 (routed)
+     - :doc:`top_f16`
+   * - top-f16 ECO
+     - top
+     - ECO (threshold-voltage swaps, slew and hold buffers), sign-off (FAIL: slack)
+     - +10.5
+     - 0
+     - -2.9 (slow, 1 endpoint)
+     - 0
+     - 0
+     - 7,727.6 (routed)
      - :doc:`top_f16`
    * - release 1.0
      - both

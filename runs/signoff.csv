@@ -49,3 +49,20 @@ jtok_tile,setup_slack_ns,0.017366
 jtok_tile,synth_cells,18111
 jtok_tile,timed_endpoints,17536
 jtok_tile,wire_length_um,126930
+jtok_vt,bench_bytes_per_cycle,32
+jtok_vt,bench_power_from_ns,413
+jtok_vt,bench_power_to_ns,33213
+jtok_vt,cell_area_um2,7727.65
+jtok_vt,core_area_um2,89038.2
+jtok_vt,die_area_um2,90337.2
+jtok_vt,excepted_endpoints,5660
+jtok_vt,exceptions,16
+jtok_vt,hold_slack_ns,-0.002861
+jtok_vt,max_delays_ns,1
+jtok_vt,multicycles,3
+jtok_vt,period_ns,1
+jtok_vt,power_mw,124.717
+jtok_vt,setup_slack_ns,0.010491
+jtok_vt,synth_cells,41612
+jtok_vt,timed_endpoints,37344
+jtok_vt,wire_length_um,960446

@@ -286,14 +286,200 @@ for line: the last design repair found 742 slew violations and inserted
 1,036 buffers in 640 nets, the last hold repair 164 hold buffers, slow setup -121.5 ps (TNS -501.6 ps), slow hold +6.6 ps,
 fast hold +9.9 ps, and 8 slew misses on the second route. Its database
 (``5_1_grt.odb``, checksum ``5aaad9e0`` in the flow's stage table) is
-this build folder's last result. Detailed routing had started and was
-stopped within seconds: it needs about 80 minutes, more than remained
-before this record was committed. The ECO, sign-off, own checks and
-hand-off wait on it.
+this build folder's last result.
+
+Routing and ECO on the rebuilt top
+----------------------------------
+
+The same build folder was kept, and ``make flow-jtok-finish`` took the
+top on from it at 04:17 the next day, at 12 threads (the tile's views
+were written again first, and came out byte for byte the same, so no
+earlier stage was redone). Detailed routing took 2 h 7 min and repeated
+top-f16's passes exactly (31,378 violations in the first pass, then
+6,945, 6,156, 427, 69, 39, 19, 16, 12, 12, 12 and 0; peak 30.7 GB), and
+the flow's final report equals top-f16's (setup -148.0 ps, hold -19.6 ps
+at the slow corner, 7,898.42 um2).
+
+``make flow-jtok-vt`` (flow/jtok/eco_vt.tcl at commit e53e472) ran from
+06:30 to 08:25. Its log repeats the trial's figures line for line up to
+routing: 1,335 cells to SLVT and 14 to RVT (setup +10.6 ps), 38 buffers
+for 39 slew violations, 153 hold buffers for 461 endpoints under the
+10 ps hold margin (setup 10.6 ps, hold 10.0 ps on the ECO's estimate),
+564 cells new or changed and 10,757 wires removed around them. Its
+detailed routing took 1 h 37 min (24,372 violations in the first pass,
+then 2,867, 2,004, 171, 45, 5, 5 and 0; peak 34.3 GB). The flow's final report on the
+ECO's database:
+
+.. code-block:: none
+
+   finish__timing__setup__ws: -8.101    (in_last to u_splitter.in_ready, flow SDC)
+   finish__timing__hold__ws: -2.861     (u_stage0.u_ram to u_dealer.feed_data[55], slow corner)
+   finish__design__instance__area__stdcell: 7942.12
+
+.. image:: jtok_f16_eco_route.png
+
+Sign-off
+--------
+
+``signoff run signoff/jtok_vt.toml -j 8 --record`` on that database:
+SIGNOFF FAIL, 29 passed, failed: slack, not applicable: antenna, rebuilt,
+faults and record (17 figures written to runs/signoff.csv). Electrical
+passed: the eight tile feed pins and the port buffer that the ECO could
+not mend by sizing are within their limits after its buffers and
+routing.
+
+.. code-block:: none
+
+   FAIL  slack        34 of 36 items passed
+   fail -0.002861 ns (at least 0), u_stage0.u_ram/rd_out[55] to u_dealer.feed_data[55]$_DFF_P_/D;
+        1 of 18268 endpoints miss, by 0.002861 ns in all          (func and shift, SS)
+   PASS  ir           1.383 % (at most 2.1), 9.68 mV at u_stage1.u_ram
+                      1.3419 % (at most 2.1), 9.39 mV at u_stage0.u_ram
+   PASS  mutants      90 % (27 of 30), control 70 % (14 of 20)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-f15e4 (signoff/jtok_eco3.toml)
+     - top-f16 ECO (signoff/jtok_vt.toml)
+   * - Setup, slow corner, func (ps)
+     - +12.1
+     - +10.5
+   * - Hold, slow corner (ps)
+     - at least +5.5 (the worst hold was at the fast corner)
+     - -2.9 (1 endpoint, func and shift)
+   * - Hold, fast corner (ps)
+     - +5.5
+     - +6.6
+   * - Power at the workload, typical corner (mW)
+     - 123.15
+     - 124.72
+   * - Standard-cell area (um2), SLVT cells
+     - 7,497.4, 61
+     - 7,727.6, 1,342 (2.5%)
+
+The hold miss
+-------------
+
+The endpoint was not among the 301 under the hold margin before the ECO.
+A probe read the path on the routed top before and after the ECO, with
+sign-off's functional SDC at the slow corner and each database's own
+extracted SPEF, and was not kept in the tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path ``u_stage0.u_ram`` to ``u_dealer.feed_data[55]``
+     - before the ECO
+     - after the ECO
+   * - ``rd_out[55]`` net capacitance (fF)
+     - 38.0
+     - 35.2
+   * - wire delay, ``rd_out[55]`` to ``_58158_/B`` (ps)
+     - 92.9
+     - 65.3
+   * - data arrival (ps)
+     - 1008.9
+     - 981.7
+   * - capture clock (ps)
+     - 970.7
+     - 972.0
+   * - hold slack (ps)
+     - +25.6
+     - -2.9
+
+The sign-off SPEF and the flow's SPEF give the same -2.9 ps on the ECO's
+database. The SRAM output net runs from the south staging SRAM to the
+dealer. Its driver and its four loads are the same before and after
+the ECO, so its wires were removed as those of a net beside a new or
+changed cell, and routed again it came out 28 ps faster. The
+ECO judged hold after its buffers on an estimate of every such net from
+global routing at 1.5 times the platform's wire resistance. That
+estimate is pessimistic for setup, which is what it was chosen for, and
+optimistic for hold, so a net that loses its wires can lose hold slack
+that the estimate does not show. A hold step on the routed and extracted
+ECO database, with only the new buffers' nets routed again, is the
+repair that this leaves (listed in signoff/pending with the figure).
+
+Own checks and hand-off
+-----------------------
+
+Each was run on the ECO's database and tile-f15:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make floorplan-top``
+     - PASS, 79 items: aspect 1.197, channels 7.924 and 8.116 um, pins
+       on their sides and in order, macro orientation, routing layers,
+       both grids reach every tile, SRAM and tap cell
+   * - ``make scan-shift-tile``, ``make scan-shift-top``
+     - SCAN PASS at both levels
+   * - ``make fourstate-final``
+     - FOURSTATE PASS, 700 checks, 0 errors
+   * - ``make flat-timing``
+     - FAIL at the slow corner in func and shift mode, hold -2.9 ps at the
+       top's own miss; func setup +2.3 ps (``u_tape1.buf_free[1]`` to a
+       clock gate in ``u_tile1``); fast corner PASS in both modes (hold
+       +6.2 and +6.6 ps)
+   * - ``make power-ratios``
+     - POWER RATIOS PASS: idle 10.2% and quarter load 33.2% of the
+       block's 68.513 mW of standard-cell power at full load (bars 15% and
+       40%)
+   * - ``make vt-share``
+     - PASS, tile 0.0%, top 2.5% (1,342 of 52,819 cells)
+   * - ``make gating-final``
+     - PASS, tile 99.3% (4,208 of 4,237), top 91.0% (6,051 of 6,648)
+   * - ``make ir-picture``
+     - VDD 9.681 mV (1.383%) at ``u_stage1.u_ram``, 12.101 mV (1.729%) at
+       1.25 times; VSS 9.393 mV (1.342%) at ``u_stage0.u_ram``, 11.741 mV
+       (1.677%) at 1.25 times
+   * - ``make handoff``
+     - ``handoff: PASS, 24 views in build/handoff``
+
+IR drop under the bump array
+----------------------------
+
+Sign-off's IR check fed each rail from the single 6 x 7 array at 50 um
+pitch with ``VDD`` and ``VSS`` on alternating sites (21 bumps per rail,
+192 and 184 feed points on the M9 straps, signoff/jtok.sources.toml), at
+0.70 V, with the tiles and SRAMs at their power of the workload. The
+block's 3% per rail at 1.25 times that power is 2.4% at the workload's
+power, shared as 2.1% for the top and 0.3% for the tile. The block's
+figure is the sum of the two levels' worst drops, since the tile's grid
+hangs below the top's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Top (2.1%)
+     - Tile, tile-f15 (0.3%)
+     - Block (2.4%)
+     - Block at 1.25 times (3%)
+   * - ``VDD``
+     - 1.383%
+     - 0.186%
+     - 1.569%
+     - 1.962%
+   * - ``VSS``
+     - 1.342%
+     - 0.230%
+     - 1.572%
+     - 1.965%
+
+With the earlier two grids of 35 bumps a rail, top-f15e4 read 1.283% and
+1.393% at the workload's power. The worst points on both rails are at the
+two staging SRAMs in the south corners. The grid meets every share, so it
+was kept.
+
+.. image:: jtok_f16_ir_vdd.png
 
 Not run
 -------
 
-The ECO's routing, the top's sign-off on signoff/jtok_vt.toml with the IR
-figure of the new bump model, the own checks on the new top
-(``floorplan-top`` among them) and the hand-off have not run on top-f16.
+The top has no database that passes hold at the slow corner, so it is not
+signed off. The ECO scripts of the new hold step have not been written.

@@ -10,7 +10,7 @@ start state and realigns the tapes into one output stream. Ten
 `fakeram7_64x256` SRAMs stage the input and hold the tiles' tapes; a register
 ring on its own 50 MHz clock gives access to status and memory BIST.
 
-![Routed top, jtok (run top-f15e4, the third ECO round)](runs/jtok_route.png)
+![Routed top, jtok (run top-f16, after its ECO)](runs/jtok_route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) with
 [doc/interface.rst](doc/interface.rst) (ports, tape format, ring registers,
@@ -26,38 +26,39 @@ only when one `make signoff` from a clean checkout gives SIGNOFF PASS at
 every level and the own checks pass, and that run has not been made.
 
 The RTL changed at db2383b: the BIST idle check no longer counts the
-output stage's record of a take as content. The top is therefore being
-laid out again, on the single bump array of the requirement (c2beca7) and
-with its floorplan check among the own checks (80513a8). Its final
-database is one ECO on the routed top (`make flow-jtok-vt`,
-signoff/jtok_vt.toml): threshold-voltage swaps, then buffers for the slew
-and hold misses that swaps leave, with only the changed nets routed again
-(9e88995). The routed top of this RTL, top-f16 (runs/top_f16.rst), read
-setup -148.0 ps (241 endpoints, worst in the merge realigner's bank 6) and
-hold -19.6 ps at the slow corner (41 endpoints) in the flow's final
-report. The swaps alone closed setup on the ECO's parasitics (+10.6 ps)
-but not hold; with the buffers the ECO's estimate before routing read
-setup +10.6 ps and hold +10.0 ps. That build folder was lost while the
-ECO's routing ran, so no ECO database exists, and the top's sign-off, own
-checks and hand-off have not run on this RTL.
+output stage's record of a take as content. The top was laid out again on
+it, with the single bump array of the requirement (c2beca7) and its
+floorplan check among the own checks (80513a8). Its final database is one
+ECO on the routed top (`make flow-jtok-vt`, signoff/jtok_vt.toml):
+threshold-voltage swaps, then buffers for the slew and hold misses that
+swaps leave, with only the changed nets routed again. The figures of this
+top (top-f16 and its ECO, runs/top_f16.rst) come from a build of the
+flow and RTL of commit e53e472, which later commits change only in
+documents and records.
+
+`signoff run signoff/jtok_vt.toml` gives SIGNOFF FAIL, 29 passed, on one
+check: hold misses by 2.9 ps at the slow corner, in func and shift mode,
+at one of 18,268 endpoints (`u_stage0.u_ram` to
+`u_dealer.feed_data[55]`). Setup is +10.5 ps, and electrical, IR, power,
+DRC, LVS, clocks, crossings, equivalence and mutants pass. The ECO routed
+that SRAM output net again as a neighbour of a changed cell, and its wire
+delay fell by 28 ps, while the ECO had judged hold on an estimate of that
+net at 1.5 times the wire resistance. The miss stands in signoff/pending,
+and its repair (a hold step on the routed, extracted ECO database) has not
+been made. Every own check passes except `flat-timing`, which reads the
+same hold miss at the slow corner, and `make handoff` passed on all 24
+views of this top.
 
 The tile's RTL did not change. Rebuilt from an empty build folder at 6
 threads at commit e53e472, it repeats tile-f15 checksum for checksum,
 and `signoff run signoff/jtok_tile.toml` gives SIGNOFF PASS, 28 passed
 (frozen, macros, antenna, rebuilt, levels and faults not applicable):
 setup +17.4 ps, hold +11.9 ps, IR 0.186% on VDD and 0.230% on VSS at the
-workload's power, 4.92 mW, scan shift through its five chains PASS (the
-scan shift figure at commit 52f0cfd). The top was started again on it;
-its global-route stage repeated top-f16 line for line (setup -121.5 ps
-and hold +9.9 ps on global-route parasitics) and took 3 h 39 min, and
-its detailed routing, the ECO and the sign-off have not run on this
-build.
+workload's power, 4.92 mW.
 
-The top's figures in the table below that name top-f15e4 are of the RTL
-before db2383b and of the old bump model. That top gave SIGNOFF PASS on
-the third round of its ECO (signoff/jtok_eco3.toml, 30 passed), every own
-check passed and `make handoff` passed on all 24 views (commit 1cb7c8c,
-runs/top_closure.rst). They stand until the new top is signed.
+The last top that gave SIGNOFF PASS is top-f15e4, on the RTL before
+db2383b and the old bump model (signoff/jtok_eco3.toml, 30 passed,
+runs/top_closure.rst).
 
 The beat counter's structure is unchanged: synthesis folds its count
 enable into the top bit's carry as a chain of eleven OR gates, and in
@@ -85,23 +86,23 @@ take, so that BIST runs when the last word is taken at the edge where
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Core clock, tile, sign-off (slow corner for setup, fast for hold) | no negative slack | setup +17.4 ps, hold +11.9 ps | tile-f15 |
-| Core clock, top, sign-off | no negative slack | not yet measured on the RTL of db2383b; earlier RTL: setup +12.1 ps (slow corner), hold +5.5 ps (fast corner), in func and shift mode | top-f15e4 |
-| Core clock, flat across both levels (`make flat-timing`) | no negative slack | PASS in both modes at both corners: func setup +12.1 ps (slow), hold +3.9 ps (fast); shift hold +5.4 ps (fast) | top-f15e4, tile-f15 |
+| Core clock, top, sign-off | no negative slack | setup +10.5 ps (slow corner); hold -2.9 ps at the slow corner on 1 of 18,268 endpoints in func and shift mode, listed in signoff/pending; hold +6.6 ps at the fast corner | top-f16 ECO |
+| Core clock, flat across both levels (`make flat-timing`) | no negative slack | FAIL at the slow corner in both modes on the top's hold miss (-2.9 ps); func setup +2.3 ps (slow); fast corner PASS in both modes, hold +6.2 ps (func) and +6.6 ps (shift) | top-f16 ECO, tile-f15 |
 | Input accepted, full-rate workload | at least 31.7 bytes per cycle | 32.000 bytes per cycle (RTL with the feed stage) | bench `+test=workload` |
 | Latency, result at tile port to first word at `out_data` | at most 8 cycles | 7 cycles (merge unit bench) | `make latency` |
 | Short streams of L bytes | at least L/(ceil(L/32)+6) bytes per cycle | met for L = 64, 100, 160, 200 | bench `+test=rate` |
-| Block aspect, outline goals | at most 1.3; die at most 90,340 and 5,015 um2 | 1.197 (274.698 x 328.86 um, 90,337 um2); tile 5,014.3 um2 | top-f15e4, tile-f15 |
-| Channels between tiles, floorplan and pin order (`flow/check_floorplan_top.tcl`) | channels at most 10 um; aspect, pin sides and order, macro orientation, layers | PASS, channels 7.9 and 8.1 um, on the top placed in CI from views of the placed tile; on the final top (`make floorplan-top`) not yet run | CI at 52f0cfd |
+| Block aspect, outline goals | at most 1.3; die at most 90,340 and 5,015 um2 | 1.197 (274.698 x 328.86 um, 90,337 um2); tile 5,014.3 um2 | top-f16 ECO, tile-f15 |
+| Channels between tiles, floorplan and pin order (`flow/check_floorplan_top.tcl`) | channels at most 10 um; aspect, pin sides and order, macro orientation, layers | PASS on the final top (`make floorplan-top`, 79 items), channels 7.924 and 8.116 um; PASS in CI on the top placed from views of the placed tile | top-f16 ECO; CI at 52f0cfd |
 | Tile utilization at start | 60% | 60% of the synthesized area; 73.6% of the core after routing | tile-f10 |
-| SLVT share of cells | at most 35% | tile 0%, top 0.1% (61 cells from the third ECO round; `make vt-share`) | tile-f15, top-f15e4 |
-| Flops behind clock gates | at least 90% | tile 99.3%, top's own flops 91.0% (`make gating-final`) | tile-f15, top-f15e4 |
-| Static IR drop at 1.25 x full-load power | 2.1% top, 0.3% tile (3% per rail for the block) | bumps: one array at 50 um pitch, VDD and VSS on alternating sites, 21 per rail. Tile 0.186% VDD, 0.230% VSS at the workload's power (0.29% at 1.25 times). Top on this model not yet signed (estimate about 1.5% at the workload's power, runs/top_f16.rst). Old model, two 50 um grids with 35 bumps per rail: top 1.393% VSS at the workload's power, 1.741% at 1.25 times (at `u_stage0.u_ram`), VDD 1.283% and 1.604%, block about 2.0% at 1.25 times (runs/jtok_f15e4_ir_vss.png) | tile-f15 at 52f0cfd; top-f15e4 |
-| Idle and quarter-load standard-cell power | at most 15% and 40% of full load | idle 9.6%, quarter 32.8% of the block's 66.94 mW of standard-cell power at full load (`make power-ratios`); full load 123.15 mW with the SRAM estimate (sign-off's power check) | top-f15e4, tile-f15 |
-| Scan shift through every chain | every chain shifts | final netlists: tile 5 chains and top 47 chains PASS | tile-f15, top-f15e4 |
-| Four-state reset check on netlists (`make fourstate-final`) | no control output unknown after reset | PASS on the final netlists of both levels | tile-f15, top-f15e4 |
-| Mutants caught (sign-off bars 85% and 70%) | pass | tile 90% and 95%; top 90% and 75% (15 of 20) | tile-f15; top-f15e4 |
+| SLVT share of cells | at most 35% | tile 0%, top 2.5% (1,342 of 52,819 cells, from the ECO's swaps; `make vt-share`) | tile-f15, top-f16 ECO |
+| Flops behind clock gates | at least 90% | tile 99.3%, top's own flops 91.0% (`make gating-final`) | tile-f15, top-f16 ECO |
+| Static IR drop, 3% per rail at 1.25 x the workload's power | 2.4% at the workload's power, shared 2.1% top and 0.3% tile | bumps: one array at 50 um pitch, VDD and VSS on alternating sites, 21 per rail. At the workload's power: top 1.383% VDD, 1.342% VSS (at the staging SRAMs); tile 0.186% VDD, 0.230% VSS; block 1.569% VDD, 1.572% VSS. At 1.25 times: top 1.729% and 1.677%, block 1.962% and 1.965% (runs/jtok_f16_ir_vdd.png) | top-f16 ECO, tile-f15 |
+| Idle and quarter-load standard-cell power | at most 15% and 40% of full load | idle 10.2%, quarter 33.2% of the block's 68.51 mW of standard-cell power at full load (`make power-ratios`); full load 124.72 mW with the SRAM estimate (sign-off's power check) | top-f16 ECO, tile-f15 |
+| Scan shift through every chain | every chain shifts | final netlists: tile 5 chains and top 47 chains PASS | tile-f15, top-f16 ECO |
+| Four-state reset check on netlists (`make fourstate-final`) | no control output unknown after reset | PASS on the final netlists of both levels (700 checks) | tile-f15, top-f16 ECO |
+| Mutants caught (sign-off bars 85% and 70%) | pass | tile 90% and 95%; top 90% (27 of 30) and 70% (14 of 20) | tile-f15; top-f16 ECO |
 | RTL coverage (bars 90% of lines and branches) | pass | tile run 100% and 100%; PASS in CI | tile-f7, `make test` |
-| Sign-off at both levels | SIGNOFF PASS | tile: SIGNOFF PASS, 28 passed (rebuilt at e53e472); top on the RTL of db2383b (signoff/jtok_vt.toml): not yet run; earlier RTL (signoff/jtok_eco3.toml): SIGNOFF PASS, 30 passed | tile-f15; top-f15e4 |
+| Sign-off at both levels | SIGNOFF PASS | tile: SIGNOFF PASS, 28 passed (rebuilt at e53e472); top (signoff/jtok_vt.toml): SIGNOFF FAIL, 29 passed, failed: slack (the hold miss above) | tile-f15; top-f16 ECO |
 
 Planned sizes. The plan estimated 24,000 cells for a tile and 16,000 for the
 top. The tile synthesizes to 19,351 cells and places 25,468 with its clock
@@ -131,29 +132,30 @@ plan and the integration notes, the IR check's sources as one bump array
 at 50 um pitch with VDD and VSS on alternating sites, and the top's
 floorplan and pin-order check in CI (on the top placed from views of the
 placed tile) and among the own checks of `make signoff`. CI passed on a
-clean clone of e53e472 (17 minutes); the commits after it change only
-documents. A second clean-clone run of `.ci/run` on 0162f41 was stopped
-by its own 25-minute time-out inside the top's floorplan check
-(`flow-ci-top`), whose items had passed up to that point, as had every
-step before it; the early sign-off of the placed top did not run in it.
+clean clone of e53e472 (17 minutes) and on the landing of adc22f1 (25
+minutes); the commits after e53e472 change only documents and records.
+
+Closed since: doc/interface.rst states that a status read from 5
+`ring_clk` cycles after a core reset begins, or after a ring reset ends,
+returns only a snapshot taken after that reset (Register ring). The top
+on the repaired RTL was routed, its ECO run and routed, and sign-off, the
+own checks and the hand-off run on it; the IR figure of the bump array is
+sign-off's (Status and runs/top_f16.rst).
 
 Open:
 
-- The top on the repaired RTL: route it again (top-f16's inputs), run its
-  ECO (`make flow-jtok-vt`), sign it off on signoff/jtok_vt.toml with the
-  IR figure of the new bump model, then the own checks and the hand-off
-  (runs/top_f16.rst). Until then the IR figure of the new bump model at
-  the top is an estimate: a probe on a placed top read the worst drop 10%
-  higher on VDD and 2% lower on VSS than with the old sources, which on
-  top-f15e4's 1.393% would leave about 1.5% against the top's 2.1% share
-  and about 2.2% for the block at 1.25 times the workload's power against
-  3%.
+- The top's hold miss of 2.9 ps at the slow corner (signoff/pending,
+  runs/top_f16.rst): a hold step on the routed and extracted ECO
+  database, with only the new buffers' nets routed again, then the top's
+  sign-off, `flat-timing` and the hand-off again. The ECO's own hold
+  repair judges the nets whose wires it removes at 1.5 times the wire
+  resistance, which hides hold lost when they are routed again.
 - One `make signoff` from a clean checkout has not been run (see Status).
   From an empty build folder its chain is the tile (72 minutes), the top
-  to GDS (over 4 h 30 min: its global-route stage alone ran 2 h 40 min
-  for top-f16 and over 3 h in the rebuild), the ECO (about 70 minutes,
-  mostly detailed routing) and both sign-offs, which is longer than one
-  working session. The top's global-route stage spends over an hour in
+  to GDS (about 6 h 20 min in the rebuild: global-route stage 3 h 39 min,
+  detailed routing 2 h 7 min), the ECO (1 h 55 min, 1 h 37 min of it
+  detailed routing) and both sign-offs (the top's 45 minutes), which is
+  longer than one working session. The top's global-route stage spends over an hour in
   its last design repair (25% slew margin), single-threaded, because each
   repeater asks the global router to route its changed nets again.
 - The beat counter meets timing through SLVT cells, not through its
