@@ -400,7 +400,10 @@ estimate is pessimistic for setup, which is what it was chosen for, and
 optimistic for hold, so a net that loses its wires can lose hold slack
 that the estimate does not show. A hold step on the routed and extracted
 ECO database, with only the new buffers' nets routed again, is the
-repair that this leaves (listed in signoff/pending with the figure).
+repair that this leaves. The miss is listed in signoff/pending with its
+figure, and ``signoff run signoff/jtok_vt.toml --only slack`` with that
+row read ``open: slack`` (SIGNOFF PARTIAL); the whole run was not
+repeated.
 
 Own checks and hand-off
 -----------------------

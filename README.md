@@ -43,8 +43,9 @@ at one of 18,268 endpoints (`u_stage0.u_ram` to
 DRC, LVS, clocks, crossings, equivalence and mutants pass. The ECO routed
 that SRAM output net again as a neighbour of a changed cell, and its wire
 delay fell by 28 ps, while the ECO had judged hold on an estimate of that
-net at 1.5 times the wire resistance. The miss stands in signoff/pending,
-and its repair (a hold step on the routed, extracted ECO database) has not
+net at 1.5 times the wire resistance. The miss stands in signoff/pending
+(with it, `signoff run signoff/jtok_vt.toml --only slack` reads the check
+as open; the whole run was not repeated), and its repair (a hold step on the routed, extracted ECO database) has not
 been made. Every own check passes except `flat-timing`, which reads the
 same hold miss at the slow corner, and `make handoff` passed on all 24
 views of this top.
