@@ -303,12 +303,12 @@ at the slow corner, 7,898.42 um2).
 ``make flow-jtok-vt`` (flow/jtok/eco_vt.tcl at commit e53e472) ran from
 06:30 to 08:25. Its log repeats the trial's figures line for line up to
 routing: 1,335 cells to SLVT and 14 to RVT (setup +10.6 ps), 38 buffers
-for 39 slew violations, 153 hold buffers for 461 endpoints under the
-10 ps hold margin (setup 10.6 ps, hold 10.0 ps on the ECO's estimate),
-564 cells new or changed and 10,757 wires removed around them. Its
-detailed routing took 1 h 37 min (24,372 violations in the first pass,
-then 2,867, 2,004, 171, 45, 5, 5 and 0; peak 34.3 GB). The flow's final report on the
-ECO's database:
+for 39 slew violations, 153 hold buffers for 461 endpoints under the 10 ps
+hold margin (setup 10.6 ps, hold 10.0 ps on the ECO's estimate), 564 cells
+new or changed and 10,757 wires removed around them. Its detailed routing
+took 1 h 37 min (24,372 violations in the first pass, then 2,867, 2,004,
+171, 45, 5, 5 and 0; peak 34.3 GB). The flow's final report on the ECO's
+database:
 
 .. code-block:: none
 
@@ -391,19 +391,18 @@ extracted SPEF, and was not kept in the tree:
 
 The sign-off SPEF and the flow's SPEF give the same -2.9 ps on the ECO's
 database. The SRAM output net runs from the south staging SRAM to the
-dealer. Its driver and its four loads are the same before and after
-the ECO, so its wires were removed as those of a net beside a new or
-changed cell, and routed again it came out 28 ps faster. The
-ECO judged hold after its buffers on an estimate of every such net from
-global routing at 1.5 times the platform's wire resistance. That
-estimate is pessimistic for setup, which is what it was chosen for, and
-optimistic for hold, so a net that loses its wires can lose hold slack
-that the estimate does not show. A hold step on the routed and extracted
-ECO database, with only the new buffers' nets routed again, is the
-repair that this leaves. The miss is listed in signoff/pending with its
-figure, and ``signoff run signoff/jtok_vt.toml --only slack`` with that
-row read ``open: slack`` (SIGNOFF PARTIAL); the whole run was not
-repeated.
+dealer. Its driver and its four loads are the same before and after the
+ECO, so its wires were removed as those of a net beside a new or changed
+cell, and routed again it came out 28 ps faster. The ECO judged hold after
+its buffers on an estimate of every such net from global routing at 1.5
+times the platform's wire resistance. That estimate is pessimistic for
+setup, which is what it was chosen for, and optimistic for hold, so a net
+that loses its wires can lose hold slack that the estimate does not show.
+A hold step on the routed and extracted ECO database, with only the new
+buffers' nets routed again, is the repair that this leaves. The miss is
+listed in signoff/pending with its figure, and ``signoff run
+signoff/jtok_vt.toml --only slack`` with that row read ``open: slack``
+(SIGNOFF PARTIAL); the whole run was not repeated.
 
 Own checks and hand-off
 -----------------------
