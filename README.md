@@ -133,8 +133,9 @@ plan and the integration notes, the IR check's sources as one bump array
 at 50 um pitch with VDD and VSS on alternating sites, and the top's
 floorplan and pin-order check in CI (on the top placed from views of the
 placed tile) and among the own checks of `make signoff`. CI passed on a
-clean clone of e53e472 (17 minutes) and on the landing of adc22f1 (25
-minutes); the commits after e53e472 change only documents and records.
+clean clone of e53e472 (17 minutes), on the landing of adc22f1 (25
+minutes) and on a clean clone of 7758363 (27 minutes); the commits after
+e53e472 change only documents and records.
 
 Closed since: doc/interface.rst states that a status read from 5
 `ring_clk` cycles after a core reset begins, or after a ring reset ends,
