@@ -24,6 +24,8 @@ help:
 	@echo "make fourstate-final  the same check on the final netlists of both levels"
 	@echo "make flow-jtok_tile-place  tile flow through placement (flow-jtok_tile-finish to GDS)"
 	@echo "make flow-jtok-place       top flow through placement, on the routed tile's views"
+	@echo "make flow-jtok-vt  the top's first ECO on its routed database (threshold-voltage swaps, slew and hold buffers)"
+	@echo "make flow-jtok-hold the top's hold ECO on the first ECO's database, its final database"
 	@echo "make floorplan-top the top's floorplan and pin order check on its final database"
 	@echo "make handoff       every level to GDS, with netlists, SPEF, LEF, Liberty and SDC in build/handoff"
 	@echo "make signoff       every level to GDS, the whole sign-off at both levels and the own checks (hours)"

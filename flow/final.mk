@@ -7,7 +7,7 @@
 # above sign-off's one-corner run, hence 5 ps for swaps and 10 ps for
 # buffers, whose wires are estimated before their route. Its database is
 # the variant's 6_1_fill.odb, which the flow's own final report and GDS
-# merge take on, and it is signed by signoff/jtok_vt.toml. Like the flow's
+# merge take on, and the hold ECO below starts from it. Like the flow's
 # stages, it is redone only when the content of its inputs changes: its
 # scripts, its settings and the stamps of the base variant.
 ECO_VT_ARGS := ASAP7_USE_VT='LVT RVT SLVT' ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_HOLD_BUFFER_MARGIN=10
@@ -34,14 +34,45 @@ flow-jtok-redo-vt: flow-jtok-finish
 	cp $(call flow_results,jtok,vt)/6_1_merged.gds $(call flow_results,jtok,vt)/6_final.gds
 	cp $(call flow_results,jtok,vt)/6_1_fill.sdc $(call flow_results,jtok,vt)/6_final.sdc
 
+# Hold ECO on the first ECO's database
+# flow/jtok/eco_hold.tcl (variant hold) reads the vt variant's database and
+# extracted parasitics with the slow corner alone, as sign-off reads hold,
+# puts buffers in front of the endpoints under ECO_HOLD_BUFFER_MARGIN and
+# routes only the new buffers' nets. Its database is signed by
+# signoff/jtok_hold.toml, and it is redone when its script, its settings
+# or the vt variant's stamp change.
+ECO_HOLD_ARGS := ASAP7_USE_VT='LVT RVT SLVT' ECO_SETUP_MARGIN=10 ECO_HOLD_BUFFER_MARGIN=8
+eco_hold_stamp = build/flow/jtok/stamps/hold
+eco_hold_hash = { echo hold $(ECO_HOLD_ARGS); cat flow/jtok/eco_hold.tcl flow/jtok/wire_resistance.tcl $(eco_stamp); } | sha1sum | cut -d' ' -f1
+
+.PHONY: flow-jtok-hold flow-jtok-redo-hold
+flow-jtok-hold: flow-jtok-vt
+	hash=$$($(eco_hold_hash)); \
+	if test -s $(call flow_results,jtok,hold)/6_final.gds && test "$$hash" = "$$(cat $(eco_hold_stamp) 2>/dev/null)"; then \
+	  echo "flow-jtok-hold: up to date"; \
+	else \
+	  rm -f $(eco_hold_stamp); \
+	  $(MAKE) --no-print-directory flow-jtok-redo-hold && echo "$$hash" > $(eco_hold_stamp); \
+	fi
+
+flow-jtok-redo-hold: flow-jtok-vt
+	$(call flow_clean,jtok,hold)
+	mkdir -p $(call flow_results,jtok,hold)
+	$(call flow_make,jtok,hold) $(ECO_HOLD_ARGS) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/jtok/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_SOURCE_DIR=$(CURDIR)/$(call flow_results,jtok,vt)
+	$(call flow_make,jtok,hold) $(ECO_HOLD_ARGS) do-6_report $(CURDIR)/build/flow/jtok/objects/asap7/jtok/hold/klayout.lyt
+	$(call flow_make,jtok,hold) $(ECO_HOLD_ARGS) do-gds-merged
+	cp $(call flow_results,jtok,hold)/6_1_merged.gds $(call flow_results,jtok,hold)/6_final.gds
+	cp $(call flow_results,jtok,hold)/6_1_fill.sdc $(call flow_results,jtok,hold)/6_final.sdc
+
 # final databases
-# The tile's is its base variant, the top's its ECO variant.
+# The tile's is its base variant, the top's its hold ECO variant.
 TILE_FINAL := $(call flow_results,jtok_tile)
-TOP_FINAL := $(call flow_results,jtok,vt)
-TOP_SIGNOFF_NAME := jtok_vt
+TOP_FINAL := $(call flow_results,jtok,hold)
+TOP_SIGNOFF_NAME := jtok_hold
 
 .PHONY: flow-final
-flow-final: flow-jtok-vt
+flow-final: flow-jtok-hold
 
 # hand-off
 # Each level's GDS, netlists with and without supply pins, SPEF, LEF,
@@ -100,4 +131,4 @@ pictures:
 	QT_QPA_PLATFORM=offscreen klayout -b -r flow/picture.py \
 	  -rd source=build/flow/jtok_tile/reports/asap7/jtok_tile/base/final_all.webp.png -rd target=runs/jtok_tile_route.png
 	QT_QPA_PLATFORM=offscreen klayout -b -r flow/picture.py \
-	  -rd source=build/flow/jtok/reports/asap7/jtok/vt/final_all.webp.png -rd target=runs/jtok_route.png
+	  -rd source=build/flow/jtok/reports/asap7/jtok/hold/final_all.webp.png -rd target=runs/jtok_route.png

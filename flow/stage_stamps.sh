@@ -44,7 +44,7 @@ stage_inputs() {
       # the level's own scripts, less those of the later stages and those
       # that no stage runs
       ls flow/common/scan_connect.tcl flow/$level/*.tcl |
-        grep -v -e grt_ -e power_sources -e eco.tcl -e eco_vt.tcl -e sram_clock -e clock_trunk -e gate_balance -e clock_fix -e final_report \
+        grep -v -e grt_ -e power_sources -e eco -e sram_clock -e clock_trunk -e gate_balance -e clock_fix -e final_report \
           -e wire_resistance
       ;;
     place)

@@ -1,7 +1,7 @@
 include = ["signoff/jtok.limits.toml", "signoff/jtok.sources.toml", "signoff/jtok.common.toml"]
 
-# The top's final database is its ECO variant (flow/jtok/eco_vt.tcl on the
-# routed top). It swaps cells between threshold-voltage flavours, sizes up
+# The first ECO on the routed top (flow/jtok/eco_vt.tcl), whose database
+# the hold ECO takes on (signoff/jtok_hold.toml signs the final one). It swaps cells between threshold-voltage flavours, sizes up
 # slew-limited drivers and adds buffers for slew and hold, so it must keep
 # the logic, the clock tree, the pins and the outline of the routed top.
 [files]
