@@ -11,10 +11,9 @@ The dealer's feed bus reaches the tiles through a register stage halfway up
 the spine (``u_feed_stage``), so every ``feed_*`` signal arrives at a tile one
 cycle after the dealer drives it. The stage adds one cycle between an input
 beat and its entries at the output, and changes no port. The power, IR
-and hand-off figures below come from the ECO database of top-f16, the
-top on the present RTL, on tile-f15. That top is not signed off: it
-misses hold by 2.9 ps at one endpoint at the slow corner (Known limits).
-Every figure names its run.
+and hand-off figures below come from the hold ECO database of top-f16,
+the top on the present RTL, on tile-f15. Both give SIGNOFF PASS (Known
+limits). Every figure names its run.
 
 Outline and placement
 ---------------------
@@ -423,8 +422,9 @@ core, so chip signals must route around the block.
 Power figures
 -------------
 
-The figures come from ``make power-ratios`` on the ECO database of top-f16
-with tile-f15 (``build/power/summary.txt``, flow and RTL of commit e53e472).
+The figures come from ``make power-ratios`` on the hold ECO database of
+top-f16 with tile-f15 (``build/power/summary.txt``, flow and RTL of commit
+e53e472, hold ECO of commit 9adaa92).
 Each is sign-off's power check on the routed database with the activity of
 one bench run, in mW. The top counts each tile at the tile's own power for
 the same run. The ``jtok`` columns give the top's own cells and its ten
@@ -448,22 +448,22 @@ eight tiles. The block is the top with its eight tiles.
      - 4.916
      - none
      - 4.916
-     - 29.189
+     - 29.206
      - 56.204
-     - 85.393
-     - 68.513
+     - 85.410
+     - 68.531
      - 56.204
-     - 124.717
+     - 124.738
    * - Quarter load
      - 1.489
      - none
      - 1.489
-     - 10.813
-     - 45.018
-     - 55.831
-     - 22.726
-     - 45.018
-     - 67.744
+     - 10.818
+     - 45.020
+     - 55.838
+     - 22.731
+     - 45.020
+     - 67.750
    * - Idle
      - 0.322
      - none
@@ -487,28 +487,28 @@ eight tiles. The block is the top with its eight tiles.
    * - Full load
      - ``+test=workload``, input at 32 bytes per cycle
      - 413 to 33,213
-     - 100% of 82,971 (tile), 100% of 191,331 (top)
+     - 100% of 82,971 (tile), 100% of 191,381 (top)
      - typical (TT, 0.7 V), functional mode
-     - top-f16 ECO, tile-f15
+     - top-f16 hold ECO, tile-f15
    * - Quarter load
      - ``+test=quarter``, input offered in a quarter of the cycles (8 GB/s)
      - 413 to 8,602
      - as above
      - as above
-     - top-f16 ECO, tile-f15
+     - top-f16 hold ECO, tile-f15
    * - Idle
      - ``+test=idle``, clocks running, no input
      - 513 to 4,512.5
      - as above
      - as above
-     - top-f16 ECO, tile-f15
+     - top-f16 hold ECO, tile-f15
 
 The activity comes from a simulation without cell delays, so glitch power is
 left out. The block's standard cells draw 10.2% of full load when idle and
 33.2% at quarter load.
 
 The full-load IR maps of the top come from ``make ir-picture`` on the top's
-sign-off run (runs/jtok_f16_ir_vdd.png and runs/jtok_f16_ir_vss.png). Each
+sign-off run (runs/jtok_f16_hold_ir_vdd.png and runs/jtok_f16_hold_ir_vss.png). Each
 rail is fed from the bump array at its 21 sites (see Supplies and power
 grid), at 0.70 V and the workload's power. The worst drop is 1.383% on
 ``VDD`` at ``u_stage1.u_ram`` and 1.342% on ``VSS`` at ``u_stage0.u_ram``,
@@ -551,7 +551,7 @@ on neither.
 Hand-off views
 --------------
 
-``make handoff`` builds both levels to GDS, with the top's ECO (``make flow-jtok-vt``: threshold-voltage swaps, driver sizing and buffers for slew and hold on the routed top),
+``make handoff`` builds both levels to GDS, with the top's two ECOs (``make flow-jtok-vt``: threshold-voltage swaps, driver sizing and buffers for slew and hold on the routed top; ``make flow-jtok-hold``: hold buffers on that database),
 and collects the views of the final databases in ``build/handoff``. ``flow/handoff_check.sh build/handoff`` fails and names
 every view below that is missing or empty.
 
@@ -566,7 +566,7 @@ every view below that is missing or empty.
    * - GDS
      - ``jtok_tile/jtok_tile.gds``
      - ``jtok/jtok.gds``, with the routed tile merged
-     - ``make flow-jtok_tile-finish`` and ``make flow-jtok-vt`` (``6_final.gds``)
+     - ``make flow-jtok_tile-finish`` and ``make flow-jtok-hold`` (``6_final.gds``)
    * - LEF abstract
      - ``jtok_tile/jtok_tile.lef``
      - ``jtok/jtok.lef``
@@ -578,7 +578,7 @@ every view below that is missing or empty.
    * - Netlist without power pins
      - ``jtok_tile/jtok_tile.v``
      - ``jtok/jtok.v``
-     - ``make flow-jtok_tile-finish`` and ``make flow-jtok-vt`` (``6_final.v``)
+     - ``make flow-jtok_tile-finish`` and ``make flow-jtok-hold`` (``6_final.v``)
    * - Netlist with power pins
      - ``jtok_tile/jtok_tile_pg.v``
      - ``jtok/jtok_pg.v``
@@ -586,7 +586,7 @@ every view below that is missing or empty.
    * - SPEF, slow, typical and fast
      - ``jtok_tile/jtok_tile_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - ``jtok/jtok_slow.spef``, ``_typical.spef``, ``_fast.spef``
-     - each level's sign-off run (``build/signoff/jtok_tile/`` and ``build/signoff/jtok_vt/``, ``parasitics/SS.spef``, ``TT.spef``, ``FF.spef``)
+     - each level's sign-off run (``build/signoff/jtok_tile/`` and ``build/signoff/jtok_hold/``, ``parasitics/SS.spef``, ``TT.spef``, ``FF.spef``)
    * - SDC, functional and shift
      - ``jtok_tile/jtok_tile_func.sdc``, ``_shift.sdc``
      - ``jtok/jtok_func.sdc``, ``_shift.sdc``
@@ -597,24 +597,25 @@ the functional constraints. The top's GDS holds the kit's empty stub for
 every SRAM. The PDK's extraction rules have a single RC corner, so
 the three SPEF files of a level carry the same parasitics. The mode SDCs
 source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, so they read only
-where the sign-off command is installed. ``make handoff`` ran on the ECO
-database of top-f16 and on tile-f15 (flow and RTL of commit e53e472), and
+where the sign-off command is installed. ``make handoff`` ran on the hold ECO
+database of top-f16 and on tile-f15 (flow and RTL of commit e53e472, hold
+ECO of commit 9adaa92), and
 ``flow/handoff_check.sh`` passed on all 24 views. Release 1.0 holds the views of top-f9r and tile-f10.
 
 Known limits
 ------------
 
 - The tile gives SIGNOFF PASS on tile-f15 (runs/tile_full.rst, rebuilt
-  in runs/top_f16.rst). The top on the present RTL, the ECO database of
-  top-f16, is not signed off: hold misses by 2.9 ps at the slow corner
-  from ``u_stage0.u_ram`` to ``u_dealer.feed_data[55]``, the one endpoint
-  of 18,268 below zero, and flat timing reads the same miss
-  (runs/top_f16.rst). The last signed top, top-f15e4 on the RTL before
-  commit db2383b (``signoff/jtok_eco3.toml``, 30 checks,
-  runs/top_closure.rst), passed flat timing across both levels in both
-  modes at both corners and reached its setup slack (+12.1 ps) with 61
-  SLVT cells on its worst paths, among them the splitter's beat counter,
-  whose count enable enters a chain of eleven OR gates at its head.
+  in runs/top_f16.rst). The top on the present RTL, the hold ECO database
+  of top-f16, gives SIGNOFF PASS (``signoff/jtok_hold.toml``, 30 checks):
+  setup +9.7 ps and hold +7.8 ps at the slow corner, hold +6.5 ps at the
+  fast corner. Flat timing across both levels passes in both modes at both
+  corners (hold +7.8 ps slow, +6.6 ps fast; runs/top_f16.rst). The top
+  reaches its setup slack with 1,342 SLVT cells (2.5%) from the first
+  ECO's swaps. In top-f15e4 the splitter's beat counter, whose count
+  enable enters a chain of eleven OR gates at its head, was among the
+  paths that SLVT cells closed. The whole ``make signoff`` from a
+  clean checkout has not been run.
 - In release 1.0 (top-f9r on tile-f10) the worst hold paths ran from the
   tiles' write-queue registers to the tape SRAMs' write data, and the
   tile's fast Liberty view gave those outputs a single clock-to-output arc

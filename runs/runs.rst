@@ -591,6 +591,16 @@ macros left out.
      - 0
      - 7,727.6 (routed)
      - :doc:`top_f16`
+   * - top-f16 hold ECO
+     - top
+     - hold ECO (25 hold buffers at the slow corner), sign-off (PASS, 30 checks)
+     - +9.7
+     - 0
+     - +6.5 (fast; +7.8 slow)
+     - 0
+     - 0
+     - 7,729.5 (routed)
+     - :doc:`top_f16`
    * - release 1.0
      - both
      - sign-off and ``--release`` (tile PASS, top FAIL)

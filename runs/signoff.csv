@@ -33,6 +33,23 @@ jtok_eco3,setup_slack_ns,0.012116
 jtok_eco3,synth_cells,41674
 jtok_eco3,timed_endpoints,37344
 jtok_eco3,wire_length_um,892373
+jtok_hold,bench_bytes_per_cycle,32
+jtok_hold,bench_power_from_ns,413
+jtok_hold,bench_power_to_ns,33213
+jtok_hold,cell_area_um2,7729.47
+jtok_hold,core_area_um2,89038.2
+jtok_hold,die_area_um2,90337.2
+jtok_hold,excepted_endpoints,5660
+jtok_hold,exceptions,16
+jtok_hold,hold_slack_ns,0.006505
+jtok_hold,max_delays_ns,1
+jtok_hold,multicycles,3
+jtok_hold,period_ns,1
+jtok_hold,power_mw,124.738
+jtok_hold,setup_slack_ns,0.009716
+jtok_hold,synth_cells,41612
+jtok_hold,timed_endpoints,37344
+jtok_hold,wire_length_um,961697
 jtok_tile,bench_bytes_per_cycle,32
 jtok_tile,bench_power_from_ns,413
 jtok_tile,bench_power_to_ns,33213

@@ -1,5 +1,5 @@
-BIST idle repair, bump array and one threshold-voltage ECO
-=========================================================
+BIST idle repair, bump array, a threshold-voltage ECO and a hold ECO
+====================================================================
 
 This round lays the design out again for three changes and nothing else:
 the BIST idle check no longer counts the output stage's record of a take
@@ -399,7 +399,8 @@ times the platform's wire resistance. That estimate is pessimistic for
 setup, which is what it was chosen for, and optimistic for hold, so a net
 that loses its wires can lose hold slack that the estimate does not show.
 A hold step on the routed and extracted ECO database, with only the new
-buffers' nets routed again, is the repair that this leaves. The miss is
+buffers' nets routed again, is the repair that this leaves (Hold ECO,
+below). The miss is
 listed in signoff/pending with its figure, and ``signoff run
 signoff/jtok_vt.toml --only slack`` with that row read ``open: slack``
 (SIGNOFF PARTIAL); the whole run was not repeated.
@@ -480,8 +481,135 @@ was kept.
 
 .. image:: jtok_f16_ir_vdd.png
 
-Not run
--------
+Hold ECO
+--------
 
-The top has no database that passes hold at the slow corner, so it is not
-signed off. The ECO scripts of the new hold step have not been written.
+flow/jtok/eco_hold.tcl (variant ``hold``, ``make flow-jtok-hold``) takes
+the first ECO's database and its extracted SPEF, in a session with the
+slow corner alone, as sign-off reads hold. It read setup +10.5 ps and
+hold -2.9 ps there, sign-off's own figures, and 25 endpoints under its
+8 ps margin, all in ``u_dealer`` (``feed_data`` and ``spare_data``
+registers fed from the staging SRAMs, each behind a gate with a single
+load, and each with at least 88 ps of setup slack). ``repair_timing
+-hold`` put one BUFx2_ASAP7_75t_R in front of each (hold +8.0 ps, setup
++10.5 ps on its estimate of the new nets at the platform's resistance).
+Only those 25 cells were legalized (largest move 1.7 um), and only their
+50 nets were routed: the step found none of them with a wire to remove,
+and removed no other wire. No pin lacked access.
+
+The step ran on 2026-12-27 from 10:34 to 11:48 at 12 threads, with
+flow/jtok/eco_hold.tcl and flow/final.mk as committed at 9adaa92 and the
+flow and RTL of e53e472 otherwise: detailed routing 1 h 3 min (1,630
+violations in the first pass, then 615, 566, 8, 2, 1, 1 and 0; peak
+33.3 GB), then the flow's final report and GDS merge. Where the first
+passes' violations lay was not read. The flow's final report (the flow's
+SDC, both corners loaded):
+
+.. code-block:: none
+
+   finish__timing__setup__ws: -8.321    (in_last to u_splitter.in_ready, flow SDC)
+   finish__timing__hold__ws: 6.564      (u_dealer.spare_data[175] to spare_data[172], fast corner)
+   finish__design__instance__area__stdcell: 7943.94
+
+.. image:: jtok_f16_hold_route.png
+
+In the build folder of this run the routed top's results from its
+floorplan on were lost before the step began: the new script sat in
+flow/jtok/ and entered the floorplan stage's inputs in
+flow/stage_stamps.sh, whose first run on it removed those results and
+began the stage again. That run was stopped in global placement, and
+stage_stamps.sh now leaves every ``eco*`` script out of the floorplan
+stage, which gives the stored hashes again, so the first ECO's stamp
+still matches and its database and sign-off stand. The step, the own
+checks and the hand-off were run with ``make -o flow-jtok-vt`` so that
+make would not rebuild the routed top, and the sign-off with ``signoff
+run`` itself; the hold step's stamp was written by hand with the hash that its target
+computes. ``signoff/jtok_vt.toml`` and ``make signoff-top-base`` need the
+routed top again, which ``make flow-jtok-finish`` rebuilds from the
+committed files.
+
+Sign-off of the hold ECO
+------------------------
+
+``signoff run signoff/jtok_hold.toml -j 8 --record`` on the hold ECO's
+database, from 12:00 to 12:44: SIGNOFF PASS, 30 passed, not applicable:
+antenna, rebuilt, faults and record (17 figures written to
+runs/signoff.csv). Its frozen check compared the database with the first
+ECO's and found logic, clock tree, pins and outline kept.
+
+.. code-block:: none
+
+   PASS  slack        36 of 36 items passed
+   setup/func/SS  0.009716 ns, u_merge.u_reader.current_active to u_merge.u_reader.meta_first_base[11]
+   hold/func/SS   0.007837 ns, u_stage1.u_ram/rd_out[47] to u_dealer.spare_data[47]
+   hold/shift/SS  0.007837 ns, the same path
+   hold/func/FF   0.006505 ns, in_valid to u_splitter.accept_position[1]
+   PASS  ir           1.3834 % (at most 2.1), 9.68 mV at u_stage1.u_ram
+                      1.3419 % (at most 2.1), 9.39 mV at u_stage0.u_ram
+   PASS  mutants      90 % (27 of 30), control 70 % (14 of 20)
+   SIGNOFF PASS jtok_hold: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-f16 ECO (signoff/jtok_vt.toml)
+     - top-f16 hold ECO (signoff/jtok_hold.toml)
+   * - Setup, slow corner, func (ps)
+     - +10.5
+     - +9.7
+   * - Hold, slow corner (ps)
+     - -2.9 (1 endpoint, func and shift)
+     - +7.8 (func and shift)
+   * - Hold, fast corner (ps)
+     - +6.6
+     - +6.5
+   * - Power at the workload, typical corner (mW)
+     - 124.72
+     - 124.74
+   * - Standard-cell area (um2)
+     - 7,727.6
+     - 7,729.5
+
+The slow-corner hold of +7.8 ps is 0.2 ps under the step's estimate of
++8.0 ps. Setup lost 0.8 ps at the endpoint that binds it before and
+after the step, on a path through none of the new buffers. The step's
+own timing kept +10.5 ps, so the change came with routing; the router's
+repair passes also rework wires of nets that were not released, which
+is the likely cause. It was not traced further.
+
+Own checks and hand-off on the hold ECO
+---------------------------------------
+
+Each was run on the hold ECO's database and tile-f15:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make floorplan-top``
+     - PASS, 79 items: aspect 1.197, channels 7.924 and 8.116 um
+   * - ``make scan-shift-tile``, ``make scan-shift-top``
+     - SCAN PASS at both levels
+   * - ``make fourstate-final``
+     - FOURSTATE PASS, 700 checks, 0 errors
+   * - ``make flat-timing``
+     - PASS in all four runs: func slow setup +2.6 ps, hold +7.8 ps;
+       func fast setup +239.5 ps, hold +6.6 ps; shift slow hold +7.8 ps;
+       shift fast hold +6.6 ps; 0 unannotated of 257,705 nets
+   * - ``make power-ratios``
+     - POWER RATIOS PASS: idle 10.2% and quarter load 33.2% of the
+       block's 68.531 mW of standard-cell power at full load (bars 15% and
+       40%); full load 124.738 mW
+   * - ``make vt-share``
+     - PASS, tile 0.0%, top 2.5% (1,342 of 52,844 cells)
+   * - ``make gating-final``
+     - PASS, tile 99.3% (4,208 of 4,237), top 91.0% (6,051 of 6,648)
+   * - ``make ir-picture``
+     - VDD 9.684 mV (1.383%) at ``u_stage1.u_ram``, 12.105 mV (1.729%) at
+       1.25 times; VSS 9.393 mV (1.342%) at ``u_stage0.u_ram``, 11.741 mV
+       (1.677%) at 1.25 times, supply confirmed by the sign-off report
+       (runs/jtok_f16_hold_ir_vdd.png, runs/jtok_f16_hold_ir_vss.png)
+   * - ``make handoff``
+     - ``handoff: PASS, 24 views in build/handoff``

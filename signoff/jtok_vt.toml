@@ -1,7 +1,10 @@
 include = ["signoff/jtok.limits.toml", "signoff/jtok.sources.toml", "signoff/jtok.common.toml"]
 
 # The first ECO on the routed top (flow/jtok/eco_vt.tcl), whose database
-# the hold ECO takes on (signoff/jtok_hold.toml signs the final one). It swaps cells between threshold-voltage flavours, sizes up
+# the hold ECO takes on (signoff/jtok_hold.toml signs the final one). Its
+# run fails slack on one hold endpoint at the slow corner (-2.9 ps), which
+# the hold ECO mends; the row is not in signoff/pending, since that
+# database is not the top's final one. It swaps cells between threshold-voltage flavours, sizes up
 # slew-limited drivers and adds buffers for slew and hold, so it must keep
 # the logic, the clock tree, the pins and the outline of the routed top.
 [files]
