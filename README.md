@@ -157,7 +157,8 @@ returns only a snapshot taken after that reset (Register ring). The top
 on the repaired RTL was routed, its two ECOs run and routed, and
 sign-off (SIGNOFF PASS), the own checks (all PASS) and the hand-off run
 on the final database; the IR figure of the bump array is sign-off's
-(Status and runs/top_f16.rst).
+(Status and runs/top_f16.rst). CI passed on a clean clone of 9338c3f
+(25 minutes).
 
 Open:
 
